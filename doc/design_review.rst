@@ -1,0 +1,215 @@
+Design review
+=============
+
+The design was reviewed twice by working concrete cases through it and
+recomputing its budgets. Each row below is a fault that a case showed, with
+the change that followed or the reason for none. The covering runs are listed
+as planned, and the Verification document records which of them have run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Fill beats arrive one per ``ch_clk`` cycle with no ready, but a line
+       in one line SRAM needed four writes. Back-to-back fills overran the
+       beat register and cached wrong bits.
+     - high
+     - The ways are interleaved across both line SRAMs by word parity. Each
+       beat writes one word into each SRAM in the same cycle, so a line
+       takes two write cycles and one beat register is enough.
+     - * partition bench, run fills at full port rate
+       * Murphi pipeline model
+   * - 2
+     - Read data had no identifier, so a controller that returned line Y
+       before line X put Y's bits under X's tag.
+     - high
+     - A 3-bit fill identifier is carried on ``mem_cmd_id`` and
+       ``mem_rdata_id``, and fills may return in any order.
+     - * partition bench, run fills with reordered returns
+       * Murphi message model
+   * - 3
+     - A flip waiting at issue for an uncached line held the whole channel
+       for a memory round trip, and the ingress queues did not recover at
+       full rate.
+     - high
+     - Flips park on their line's entry as lookups do, and only requests to
+       that line wait.
+     - * partition bench, run flips
+       * top bench, run flips
+   * - 4
+     - A fill to the same set could evict a line that a flip was modifying
+       or reading for write-back. Wrong bits were written to memory and the
+       flip was reported done.
+     - high
+     - The victim way is reserved when the fill issues and is not a way held
+       by a live entry. A flip's entry keeps its way until the write-back
+       register is loaded.
+     - * Murphi pipeline model
+       * partition bench, run flips with two fills to one set
+   * - 5
+     - A flip checked only fill entries and the pipeline stages. A lookup
+       still parked after its entry was freed replayed after the flip and
+       returned the new bias.
+     - high
+     - A line entry stays live until its last parked request has left
+       compare, and every request to a live line parks on it in order.
+     - * Murphi pipeline model
+       * partition bench, run flips behind parked lookups to one page
+   * - 6
+     - ``core_rst_n`` in mid-traffic left half-sent write-backs and late read
+       beats at the controller, which then corrupted the next transfer.
+     - high
+     - A per-channel ``ch_rst_n``, shared with the controller, resets the
+       transfer engine. ``core_rst_n`` leaves the engine running, so it
+       finishes a started write and drops stale read data by identifier.
+     - * partition bench, run reset
+       * top bench, run reset
+   * - 7
+     - Resetting the clock switch's enables with ``core_rst_n`` cut a
+       ``ch_clk`` phase short and changed the controller's rate without a
+       quiesce.
+     - high
+     - The switch resets only with ``ch_rst_n``, through synchronisers in
+       its source domains, and returns to full rate by its glitch-free
+       sequence.
+     - partition bench, run reset with every phase measured at ``mem_clk``
+   * - 8
+     - The six-cycle hit bound cannot hold while fill writes, replays or
+       flips take the SRAMs.
+     - medium
+     - The bound is stated with none of these pending, and the stall that
+       each adds is stated.
+     - partition bench, assertion in run hits
+   * - 9
+     - The switch's enable flops and the ``mem_hi`` and ``mem_lo`` reset
+       synchronisers run on the PLL clocks. They could neither shift on
+       ``scan_clk`` nor be left unclocked in ``scan_shift``.
+     - medium
+     - They stay off the chains and are listed in the Design plan. The
+       ``scan_shift`` constraints define ``mem_hi`` and ``mem_lo``.
+     - * scan shift simulation of every chain
+       * sign-off ``constrained`` in ``scan_shift``
+   * - 10
+     - Every full-rate ``ch_clk`` phase is 468.75 ps, under a literal bound
+       of 469 ps.
+     - medium
+     - The bound is half the ``mem_hi`` period (469 ps rounded) and is
+       measured with ``mem_hi`` at exactly 937.5 ps.
+     - * partition bench, run rate
+       * top bench, run rate
+   * - 11
+     - Lanes served only from the heads of their queues saturate near
+       2.6 G/s on uniformly random channels.
+     - medium
+     - Each ingress queue is split into four 32-entry regions by channel,
+       and the router matches lanes to partitions each cycle.
+     - top bench, run workload with rotating and random channels
+   * - 12
+     - A top grid of north-south M7 straps fed at single bump points drops
+       far more than its 2.0% share.
+     - high
+     - The top is fed at every crossing of its M7 straps with the chip's M8
+       straps, at the pitch given in the Integration notes.
+     - sign-off ``ir`` at both levels
+   * - 13
+     - The throughput figures hold only for traffic that hits. A lane that
+       steps one granule per request misses every time.
+     - medium
+     - The measurement window keeps each channel's pages in its 128 cached
+       lines with no flips, and full rate is stated to hold to about 2%
+       new-line misses.
+     - top bench, run workload, which prints its miss rate
+   * - 14
+     - Setting ``PARKED_LOOKUPS`` only to reach a cell count could leave it
+       too small for the miss rate.
+     - medium
+     - The legal range of 16 to 48, chosen by cell count, stands. The Design
+       plan derives a functional minimum of 6, which every legal value
+       meets.
+     - partition bench, run miss flood
+   * - 15
+     - Two-port Liberty was to be generated from single-port views, with the
+       wrong pins and one clock, although the kit ships Liberty for both
+       fakeregfiles.
+     - medium
+     - The kit's fakeregfile LEF and Liberty are used, and only the
+       simulation models are written.
+     - sign-off ``macros`` at both levels
+   * - 16
+     - With every parked slot in use, a lookup that missed at compare had
+       nowhere to park, and replays could not get past it.
+     - medium
+     - A new lookup issues only with a parked slot reserved for it.
+     - * Murphi pipeline model
+       * partition bench, run miss flood
+   * - \-
+     - On a device lane the response's tag low byte is the lane's sequence
+       number, not the requester's.
+     - low
+     - Not changed. The 46-bit channel word cannot carry the page, the whole
+       tag and a reorder slot. A mismatch is answered in order with status 2
+       and sets a sticky error bit and a counter.
+     - top bench, run device lanes
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 17
+     - A channel reset lost a flip that had been reported done. The
+       controller had taken the write-back and then lost it at
+       ``ch_rst_n``.
+     - high
+     - A write-complete pulse, ``memK_wdone``, was added. The partition
+       holds the line and withholds the done report until the pulse, and
+       after ``ch_rst_n`` it issues write-backs again before fills.
+     - * partition bench, run reset between write data and ``wdone``
+       * Murphi message model
+   * - 18
+     - Asynchronous resets cleared part of the ``ch_clk`` domain while the
+       rest went on sampling it, so the engine could capture half a line
+       address.
+     - high
+     - Where a reset clears only part of the ``ch_clk`` domain, its
+       assertion is synchronised as well and applied as a timed synchronous
+       reset. The interface between the two parts is blocked meanwhile.
+     - * partition bench, run reset with assertion in each cycle of a transfer
+       * sign-off ``crossings``
+   * - 19
+     - One stalled host response lane blocked every lane through the shared
+       output FIFO. A requester that stalled one lane while it waited for a
+       response on another was deadlocked. A single arbitrated response path
+       also saturates near 2.6 G/s.
+     - high
+     - Responses are queued by lane behind each output FIFO. A host lookup
+       is accepted only with response space reserved at the top (at most 32
+       outstanding per host lane), as reorder slots do for device lanes.
+     - * top bench, run back-pressure
+       * top bench, run workload
+   * - 20
+     - The rate switch changed the controller's clock without its
+       agreement.
+     - high
+     - ``memK_rate`` is a request and ``memK_rate_ack`` its acknowledge. The
+       clock switches only after the acknowledge, and commands resume while
+       the controller holds its ready signals low until retraining ends.
+     - * partition bench, run rate
+       * top bench, run rate
+       * Murphi message model

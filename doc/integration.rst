@@ -1,0 +1,262 @@
+Integration notes
+=================
+
+Orihuela-BTC is delivered as one hard macro, ``btc_top``, a strip of about
+590 x 118 um at the trial size. You place it between the fabric on its north
+side and the four memory controllers on its south side, with controller K
+directly under partition ``u_channelK`` (channel 0 at the west end). The
+macro routes on M1 to M7, so you can route over it on M8 and above wherever
+your power straps leave room.
+
+The ports, words, register map and resets are specified in the Interface
+document. These notes say how to connect, clock, reset and feed the macro.
+
+Connecting the top
+------------------
+
+``btc_top`` has no parameters. Every port is listed in the Interface
+document, and the pins lie on the edges below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Connect to
+     - Clock
+   * - ``hostN_req_*``, ``hostN_rsp_*``, ``devN_req_*``, ``devN_rsp_*``
+     - north, over the spine
+     - the CXL controller's host lanes and the accelerator's device lanes
+     - ``core_clk``
+   * - ``core_clk``
+     - north centre
+     - the fabric PLL
+     - 1.0 GHz
+   * - ``memK_*``
+     - south, under partition K
+     - controller K
+     - ``memK_clk``
+   * - ``memK_hi_clk``, ``memK_lo_clk``
+     - south, under partition K
+     - the memory PLL
+     - 1066.7 MHz, 800 MHz
+   * - ``reg_*``
+     - west
+     - the configuration bus
+     - ``reg_clk``
+   * - ``reg_clk``, ``core_rst_n``, ``reg_rst_n``, ``ch_rst_n[3:0]``
+     - west
+     - the clock and reset controller
+     -
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - west
+     - the test controller (tie ``scan_mode`` and ``scan_en`` to 0 in
+       functional use)
+     - ``scan_clk``
+
+Each controller's pins on the top are aligned with the partition's own pins
+above them, so the controller should abut the south edge with its port in the
+same order.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock port
+     - Source
+     - Period
+     - Notes
+   * - ``core_clk``
+     - fabric PLL
+     - 1.000 ns
+     - asynchronous to the rest
+   * - ``memK_hi_clk``
+     - memory PLL
+     - 0.9375 ns
+     - full rate of channel K (LPDDR5X-8533 divided by 8)
+   * - ``memK_lo_clk``
+     - memory PLL
+     - 1.250 ns
+     - reduced rate of channel K (LPDDR5X-6400 divided by 8)
+   * - ``reg_clk``
+     - configuration bus
+     - 10 ns
+     - asynchronous to the rest
+   * - ``scan_clk``
+     - tester
+     - 10 ns
+     - shift only
+
+Both memory clocks of a channel must run while ``ch_rst_n[K]`` or
+``core_rst_n`` is low and during a rate change, because the clock switch keeps
+registers on each of them. Keep both running whenever the channel is in use.
+The phase between ``memK_hi_clk`` and ``memK_lo_clk`` is free.
+
+Forwarded channel clocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``memK_clk`` is the channel clock ``ch_clk`` of partition K, forwarded to
+controller K, which runs its side of the memory port on it. It carries
+``memK_hi_clk`` at full rate and ``memK_lo_clk`` at reduced rate. During a
+rate change it stops for at most 10 ns and restarts at the new rate. No high
+or low phase is shorter than 468.75 ps.
+
+The clock leaves the switch ahead of the partition's clock tree, so it leads
+the partition's port registers by the tree's delay after the switch. The
+memory port budgets (375 ps at full rate and 500 ps at reduced rate) count
+from the mean clock arrival at those registers. Time the controller against
+the Liberty views of the macro, which carry the real arcs to and from
+``memK_clk``.
+
+Resets
+------
+
+Each reset is asserted asynchronously. Inside the macro some reset
+synchronisers also sample the assertion, so the clocks in the table must run
+for the whole minimum length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clocks that must run
+     - Clears
+   * - ``core_rst_n``
+     - 32 ns
+     - ``core_clk``, every ``memK_hi_clk`` and ``memK_lo_clk``
+     - the lanes, queues, registers and each partition's pipeline and cache
+   * - ``ch_rst_n[K]``
+     - 32 ns
+     - ``memK_hi_clk``, ``memK_lo_clk``
+     - channel K's clock switch (back to full rate) and memory port, and
+       controller K
+   * - ``reg_rst_n``
+     - 40 ns
+     - ``reg_clk``
+     - the register port
+
+The Interface document derives these lengths.
+
+At power-up you bring the macro out of reset as follows:
+
+#. Hold every reset low and start every clock.
+#. Once every clock runs, keep the resets low for at least their minimum
+   length.
+#. Release ``ch_rst_n[K]`` as the reset of controller K. Release
+   ``reg_rst_n`` and ``core_rst_n``. The order of these releases is free.
+#. Write ``CH_BASE`` of each channel before the first lookup, because every
+   table base resets to 0.
+#. Start traffic. After ``core_rst_n`` each partition clears its tag store
+   for 64 ``ch_clk`` cycles (about 68 ns at full rate) before it takes
+   requests, and the lanes' ``req_ready`` shows when requests are taken.
+
+Later, each reset can be used alone. ``ch_rst_n[K]`` alone resets controller K
+with the partition's side of its port, while lookups go on and hits are
+answered. The partition then issues again every write-back whose
+``memK_wdone`` had not come, before every fill whose data had not all
+arrived. ``core_rst_n`` alone leaves each memory port running to finish a
+started write-back and to drop read data of earlier fills. ``reg_rst_n`` alone
+leaves all traffic running.
+
+Controller obligations
+----------------------
+
+Controller K must keep these rules, which the macro relies on for
+correct results:
+
+* Sample and drive every ``memK_*`` signal on the rising edge of
+  ``memK_clk``.
+* Return each fill as two beats on ``memK_rdata`` with the fill's
+  identifier, bits [255:0] first. Fills may complete in any order and their
+  beats may interleave. There is no ready, so every beat is taken.
+* Complete commands to one line in the order given.
+* Pulse ``memK_wdone`` for one cycle for each write once its data is in
+  DRAM, in the order in which the writes were taken. A flip is reported done
+  only after this pulse, and the partition holds at most one write-back.
+* When ``memK_rate`` changes, stop your own DRAM traffic and then drive
+  ``memK_rate_ack`` to the same value. Do not change ``memK_rate_ack`` at any
+  other time. The macro switches ``memK_clk`` only after the acknowledge.
+* After the clock restarts at the new rate, hold ``memK_cmd_ready`` and
+  ``memK_wdata_ready`` low until your retraining is complete.
+* Share ``ch_rst_n[K]`` as your own reset and start at full rate after it.
+  Writes that you had taken but not completed may be lost at this reset,
+  because the partition issues them again.
+
+Power feed
+----------
+
+The macro has ``VDD`` and ``VSS`` straps on M7, running north-south over the
+whole strip. You feed the macro by dropping vias from your M8 straps onto
+every M7 strap that they cross. The analysis assumes M8 straps every 20 um,
+about six feeds along each M7 strap. With another pitch the static drop must
+be analysed again.
+
+The static drop limit is 3% of the supply on each rail, counted from the M8
+crossings down to the cells. The top takes 2.0% and each partition 1.0%. Your
+own grid above M8 is not part of this share.
+
+Deliverables
+------------
+
+The Makefile builds every view from a clean checkout. The views are written
+under ``build/btc_top/`` and ``build/btc_channel/``, and the Makefile gives
+the exact path of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Levels
+     - Kept for
+   * - GDS
+     - top (with the four partitions merged), partition
+     - the layout
+   * - LEF abstract
+     - top, partition
+     - placement and routing of the level above
+   * - Liberty timing view
+     - top, partition
+     - each mode (``func_full``, ``func_reduced``, ``scan_shift``) at the
+       slow and fast corners. The partition's view that the top uses holds
+       the arcs of all three modes in one file per corner
+   * - netlist
+     - top, partition
+     - the final routed netlist
+   * - SPEF
+     - top, partition
+     - each corner
+   * - SDC
+     - top, partition
+     - each mode, kept in the repository under ``sdc/``
+   * - pin order
+     - top, partition
+     - each edge, in the order of the pins
+
+Known limitations
+-----------------
+
+* The block is not signed off yet. The outline is a trial size until RTL
+  freeze, and every figure that rests on the typical-only SRAM views is an
+  estimate.
+* On a device lane the response's tag low byte is the lane's sequence
+  number, not the requester's. A request whose ``tag[7:0]`` differs is still
+  answered in order, and the mismatch is counted in ``SEQ_ERRORS``.
+* A hit reaches its response within six ``ch_clk`` cycles only when no fill,
+  replay or flip is pending.
+* Full rate holds to about 2% of lookups missing to a new line. At reduced
+  rate the four channels take 3.2 G lookups/s and the lanes are
+  back-pressured.
+* During a rate change, misses wait for the end of the change, retraining
+  included. If retraining is long, the parked slots fill and new lookups,
+  hits too, wait at issue.
+* A controller that holds back ``memK_wdone`` holds back the done report of
+  every later flip to that channel.
+* The top's sign-off times each partition by its Liberty view. Paths inside
+  a partition are checked by the partition's own sign-off and by a flat
+  timing run of the whole hierarchy.
+* The clock switch's registers stay off the scan chains, so scan test does
+  not cover them.

@@ -1,0 +1,644 @@
+Design plan
+===========
+
+Orihuela-BTC is the bias-table cache of a CXL Type-2 accelerator. For every
+host CXL.mem access and every accelerator access it tells whether the 4 KB
+page is host-biased or device-biased. The table holds one bit for each page of
+the 64 GB device memory (16 Mbit) and is stored in that memory. Four channel
+partitions, one beside each LPDDR5X controller, cache the table, and a top
+queues, routes and orders the lookups. The block is built in ASAP7 as a 5:1
+strip between the fabric on the north side and the four memory controllers on
+the south side.
+
+The ports, words, register map, result order and resets are specified in
+the Interface document. The partition's pipeline is described in the
+Partition document, and the top's queues and routing in the Top document.
+
+Levels and names
+----------------
+
+The partition is hardened once and placed four times. At each level all
+three modes must close on one routed database and one clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Sign-off configuration
+   * - top
+     - ``btc_top``
+     - 1
+     - ``signoff/btc_top.toml``
+   * - partition
+     - ``btc_channel``
+     - 4, ``u_channel0`` to ``u_channel3`` from west to east
+     - ``signoff/btc_channel.toml``
+
+Address map
+-----------
+
+A page number has 24 bits. One 512-bit line holds the bias bits of 512
+consecutive pages, which is one 2 MB interleave granule, so a whole line
+always belongs to one channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Use
+   * - channel
+     - ``page[10:9]``
+     - selects the partition
+   * - bit
+     - ``page[8:0]``
+     - bit in the line (``page[8:7]`` is the 128-bit word, ``page[6:0]`` the
+       bit in it)
+   * - set
+     - ``page[16:11]``
+     - one of 64 sets
+   * - cache tag
+     - ``page[23:17]``
+     - 7 bits
+
+Each channel owns 8192 lines (512 KB of table) at line addresses
+``{base[27:13], line[12:0]}`` of its own memory. Its cache holds 128 of them
+in 2 ways of 64 sets, which covers 256 MB of the channel's pages.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Source
+     - Period
+     - Reaches
+   * - ``core_clk``
+     - port ``core_clk``, north centre
+     - 1.000 ns
+     - top datapath and the core side of each partition
+   * - ``mem_hi``
+     - ports ``mem0_hi_clk`` to ``mem3_hi_clk``, south
+     - 0.9375 ns
+     - clock switch of its channel
+   * - ``mem_lo``
+     - ports ``mem0_lo_clk`` to ``mem3_lo_clk``, south
+     - 1.250 ns
+     - clock switch of its channel
+   * - ``ch_clk``
+     - generated at each partition's clock switch
+     - 0.9375 ns or 1.250 ns
+     - the partition's pipeline, SRAMs and memory port
+   * - ``ch_clk_out``
+     - generated on the forwarded port (``mem_clk``, at the top
+       ``memK_clk``)
+     - as ``ch_clk``
+     - controller K
+   * - ``reg_clk``
+     - port ``reg_clk``, west
+     - 10 ns
+     - register port
+   * - ``scan_clk``
+     - port ``scan_clk``, west
+     - 10 ns
+     - every register on a scan chain, in ``scan_shift``
+
+``core_clk``, ``mem_hi``, ``mem_lo`` and ``reg_clk`` are asynchronous to each
+other. Between ``core_clk`` and ``ch_clk`` only the two crossing FIFOs of each
+partition cross. Generated clocks carry their family name as a prefix
+(``ch_clk_out0`` and so on), because the sign-off limits match clocks by that
+prefix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``ch_clk`` from
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks defined
+   * - ``func_full``
+     - ``mem_hi``
+     - 0
+     - 0
+     - all but ``scan_clk``
+   * - ``func_reduced``
+     - ``mem_lo``
+     - 0
+     - 0
+     - all but ``scan_clk``
+   * - ``scan_shift``
+     - ``scan_clk``
+     - 1
+     - 1
+     - ``scan_clk`` (also through ``ch_clk``), ``mem_hi``, ``mem_lo``
+
+Channels can run at different rates at the same time. No path joins the
+``ch_clk`` domains of two channels, so timing each functional mode with every
+channel at one rate covers every mix.
+
+Clock switch
+~~~~~~~~~~~~
+
+Each partition builds ``ch_clk`` in one wrapper, ``clock_switch``
+(``u_clock_switch``), placed at the south centre beside the ``mem_hi_clk``
+and ``mem_lo_clk`` pins. Each source passes through its own clock gate, whose
+enable is a register on that source. A source is enabled only after the
+other source's enable has been seen low through a two-stage synchroniser, so
+the two gated clocks never overlap, and the latch in each gate keeps every
+phase whole. A third gate passes ``scan_clk`` while ``scan_mode`` is high, and
+one OR cell merges the three. The shortest phase that can reach ``mem_clk`` is
+therefore half a ``mem_hi`` period, 468.75 ps. The specification's bound of
+469 ps is that figure rounded, and the testbench measures every phase at the
+forwarded port with ``mem_hi`` at 937.5 ps without rounding.
+
+``ch_rst_n`` is the only reset of the switch. It enters each source domain
+through a two-stage timed synchroniser and selects full rate through the same
+enable handshake, so a reset can never cut a phase. ``core_rst_n`` does not
+reach the switch.
+
+The forwarded clock is taken from the switch output, ahead of the clock tree.
+The memory port budgets count from the mean arrival of ``ch_clk`` at the port
+registers, so the forwarded clock leads those registers by the tree's delay
+after the switch. The chip team times the controller against the block's
+Liberty views, which hold the real arcs.
+
+Test clock muxes
+~~~~~~~~~~~~~~~~
+
+The top has a ``test_clock_mux`` at the ``core_clk`` root
+(``u_core_clock_mux``) and at the ``reg_clk`` root (``u_reg_clock_mux``). In
+``scan_shift`` the whole ``core_clk`` tree, including every partition's
+``core_clk`` pin, carries ``scan_clk``. Inside a partition ``ch_clk`` carries
+``scan_clk`` through the switch.
+
+Scan chains
+~~~~~~~~~~~
+
+Each partition has two chains (``scan_in[1:0]`` to ``scan_out[1:0]``). The top
+has eight. Chain ``2K+j`` of the top runs from ``scan_in[2K+j]`` through top
+registers and then through chain ``j`` of ``u_channelK`` to
+``scan_out[2K+j]``. A lockup latch is placed wherever a chain passes between
+clock trees. The kit's scan flop has only an inverted output, so the data is
+inverted once per flop along a chain, and the scan shift test must expect
+that.
+
+The registers below stay off the chains. They are listed for the scan shift
+test and for the constraints, which must still define ``mem_hi`` and
+``mem_lo`` in ``scan_shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clock
+     - Count
+     - Reason
+   * - switch enables (``hi_enable``, ``lo_enable``)
+     - ``mem_hi``, ``mem_lo``
+     - 2 per partition
+     - They run on the source clocks ahead of the switch in every mode, so
+       they cannot shift on ``scan_clk``. In shift ``scan_mode`` holds both
+       functional gates closed whatever they contain.
+   * - switch select and enable synchronisers
+     - ``mem_hi``, ``mem_lo``
+     - 8 per partition
+     - as above
+   * - switch reset synchronisers (``u_hi_rst``, ``u_lo_rst``)
+     - ``mem_hi``, ``mem_lo``
+     - 4 per partition
+     - as above
+   * - switch status synchroniser (``u_lo_at_ch``)
+     - ``ch_clk``
+     - 2 per partition
+     - It is left off with the rest of the switch, which the scan insertion
+       excludes as one wrapper.
+   * - reset synchronisers with an asynchronous clear (``reset_sync``)
+     - ``core_clk``, ``reg_clk``
+     - 2 per synchroniser
+     - The kit has no scan flop with an asynchronous clear. Their outputs
+       are held released by ``scan_mode``, so shift does not depend on them.
+
+Top
+---
+
+Requests arrive on four lanes (``host0``, ``host1``, ``dev0``, ``dev1``), one
+request per lane per ``core_clk`` cycle. Each lane has an input register and
+an ingress queue (``u_ingress_host0`` and so on, a two-port 128x64 SRAM)
+divided into four 32-entry regions, one for each channel. A request that waits
+for a busy channel therefore blocks no request for another channel. Each
+cycle the request router matches lanes to partitions by round robin, with at
+most one request per lane and per partition. The command source is a fifth
+requester and carries flips from the 16-entry flip queue, rate changes and
+table bases, so these enter a channel in order with its lookups.
+
+On a device lane the top keeps a sequence count that serves as the reorder
+slot, because the 46-bit channel word cannot carry the page, the whole tag
+and a slot. Responses leave each partition's output FIFO into per-lane
+queues, so a stalled response lane stops only itself. A host lane accepts a
+lookup only when response space is reserved for it (32 per host lane), as the
+256 reorder slots do for a device lane. Device responses are written into the
+lane's reorder buffer (``u_reorder_dev0``, ``u_reorder_dev1``, two 32-bit
+entries per word) and drained in order.
+
+The register port runs on ``reg_clk`` and crosses to ``core_clk`` through one
+four-phase handshake with held data. The Top document gives the detail.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - input crossing FIFO
+     - two-port 32x46 SRAM, written on ``core_clk`` and read on ``ch_clk``,
+       Gray pointers synchronised both ways
+   * - lookup pipeline
+     - fetch, issue, read, compare and respond stages
+   * - tag store
+     - one 64x21 SRAM holding both ways' valid bits and tags, the
+       replacement bit and four check bits for each set
+   * - line store
+     - two 256x128 SRAMs addressed by ``{set, page[8:7]}``. The first holds
+       way 0 of the even words and way 1 of the odd words, the second the
+       rest
+   * - miss-merge table
+     - 8 line entries and ``PARKED_LOOKUPS`` parked requests (16 to 48)
+   * - flip unit
+     - read-modify-write of the cached bit and write-back of the line
+   * - memory port
+     - transfer engine for commands, write data and read data, two 256-bit
+       beats per line, a 3-bit fill identifier
+   * - output crossing FIFO
+     - two-port 32x46 SRAM, written on ``ch_clk`` and read on ``core_clk``
+   * - clock switch and resets
+     - ``clock_switch`` and the reset synchronisers of each domain
+
+The pipeline takes one lookup per ``ch_clk`` cycle. The tag store and both line
+SRAMs are read in one cycle from a registered address, and the compare stage
+selects the way and the bit into one register. The way select is the hit way
+exchanged by ``page[7]``. A hit with no fill write, replay or flip pending
+reaches the output FIFO at most six cycles after leaving the input FIFO.
+
+A line entry is live from the first request that needs its line until the
+last request parked on it has left compare. Any lookup or flip whose line
+matches a live entry parks on it in arrival order, so the miss-merge match and
+the flip hazard check are one comparison. A new lookup issues only with a
+parked slot reserved for it. A miss to a line with no live entry takes an
+entry and issues one fill. The victim way is reserved when the fill issues,
+and it is never a way that another live entry holds. Each 256-bit read beat
+writes both line SRAMs in the cycle after it arrives, so a line costs two write
+cycles and one beat register is enough. Parked requests then replay in age
+order ahead of new lookups. Lines are never dirty, because every flip writes
+its line back at once. A flip is reported done only after ``mem_wdone``.
+
+The Partition document gives the stages, the stall that each fill beat,
+replay and flip adds, and the reset behaviour.
+
+Floorplan
+---------
+
+The strip is about 590 x 118 um at the trial size. The four partitions, each
+about 126 x 104 um, abut the south edge in channel order. A plain channel of
+about 8 um (at most 12 um) separates channels 0 and 1, and another separates
+channels 2 and 3. The top owns a spine of about 70 um between channels 1 and
+2 and a band about 14 um tall along the whole north edge.
+
+The partitions route on M1 to M6. The top may cross them only on M7, which
+runs north-south, so every east-west top net runs in the band on M2, M4 and
+M6.
+
+.. note::
+
+   The outline is fixed at RTL freeze from the synthesised area at 52%
+   partition utilisation. RTL freeze has not been declared, so every outline
+   figure here is a trial size.
+
+Inside the partition
+~~~~~~~~~~~~~~~~~~~~
+
+The two 256x128 line SRAMs stand against the west and east edges with their
+pins facing inward. The west one is mirrored, because the kit's macros have
+all signal pins on one edge (M4). The compare and select logic lies between
+them. The crossing FIFOs and the tag store sit under the north edge, where the
+core-side pins are, with the input FIFO under the request pins and the output
+FIFO under the response pins. The memory port registers, the fill beat
+register and the write-back register sit at the south centre over the memory
+pins, and the clock switch beside them. Each macro keeps a halo and a strip of
+low cell density in front of its pin edge, because its inputs need hold
+buffers there.
+
+Inside the top
+~~~~~~~~~~~~~~
+
+The six 128x64 SRAMs (four ingress queues and two reorder buffers) stand in
+the spine in two rows of three, with their pin edges towards the router
+logic. The ``core_clk`` trunk starts at the north centre and runs along the
+band to a tap at each partition's ``core_clk`` pin.
+
+Pin placement
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins
+     - Layers
+   * - partition
+     - north
+     - ``req_*``, ``rsp_*``, ``core_clk``, ``core_rst_n``, ``ch_rst_n``,
+       ``scan_*`` (106)
+     - M5
+   * - partition
+     - south, centred, in port order
+     - ``mem_*`` (558)
+     - M5
+   * - top
+     - north, over the spine
+     - lane ports and ``core_clk`` (289)
+     - M5, M7
+   * - top
+     - west edge of the band
+     - ``reg_*``, ``reg_clk``, resets, ``scan_*`` (106)
+     - M4, M6
+   * - top
+     - south, under partition K
+     - ``memK_*`` (558 for each channel), aligned with the partition's pins
+     - M5, M7
+
+Power grid
+----------
+
+Inside a partition, M1 and M2 rails follow the cell rows, and M5 and M6 straps
+cross the whole core. The supply pins are the M6 straps. The SRAMs have their
+supply pins on M4 and are joined to the M5 straps over them.
+
+The top adds M7 straps, north-south only, over the whole strip. They drop
+onto the partitions' M6 pins where they cross them, and onto the top's own M5
+and M6 straps in the spine and the band. The top is fed where each M7 strap
+crosses the chip's M8 straps. The Integration notes state the M8 pitch taken
+for the analysis.
+
+The static drop limit is 3% of the supply on each rail, shared as 1.0% inside
+the partition (from its M6 pins) and 2.0% in the top (from the M8 crossings to
+the partition pins and the top's own cells). For the analysis each 256x128
+SRAM counts 3.0 mW, each crossing FIFO 1.0 mW and every other SRAM 1.5 mW.
+That is 9.5 mW of SRAM per partition and 9.0 mW at the top.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Basis
+   * - cells
+     - about 24,000 per partition and 15,000 at the top, 111,000 in all
+     - ``PARKED_LOOKUPS`` is set after the first synthesis to the legal value
+       that comes nearest 24,000
+   * - macros
+     - 5 per partition and 6 at the top, 26 in all
+     - 2 FIFOs, 1 tag store and 2 line SRAMs per partition
+   * - partition utilisation
+     - 52% of the core
+     - cells, taps and macros
+   * - setup uncertainty
+     - 28 ps (``mem_hi``, full-rate ``ch_clk``), 38 ps (``mem_lo``,
+       reduced-rate ``ch_clk``), 30 ps (``core_clk``), 300 ps (``reg_clk``,
+       ``scan_clk``)
+     - 3% of each period, rounded
+   * - hold uncertainty
+     - 10 ps
+     - every clock
+   * - ``ch_clk`` tree
+     - skew 80 ps, insertion 350 ps
+     - from the partition pin, switch included, at both rates
+   * - ``core_clk`` tree
+     - skew 100 ps, insertion 600 ps
+     - across the hierarchy
+   * - SLVT share
+     - at most 35% of cells
+     - counted on the final netlist
+   * - static drop
+     - 1.0% partition, 2.0% top
+     - 3% per rail in all
+   * - throughput
+     - 4.0 G lookups/s at full rate, 3.2 G/s at reduced rate
+     - capacity 4.27 G/s at full rate, measured in the top testbench
+
+Timing must close at SS (0.63 V, 100 C) with 5% on-chip variation on cells
+and nets, and hold must also close at FF. The SRAM views are typical only, so
+their delays carry a further 10% derate. Every figure below that uses an SRAM
+delay is an estimate for that reason.
+
+Hit path
+~~~~~~~~
+
+The hit path runs from the line SRAM clock, through the read, the tag compare
+and the 128-to-1 and way select, to one register. The SRAM clock pins hang on
+the register tree, so the skew between them and the capture register is part
+of the 80 ps tree skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - full-rate period
+     - 937.5
+   * - setup uncertainty
+     - -28
+   * - SRAM clock to read data (218 ps typical, derated 10%, estimate)
+     - -240
+   * - capture register setup (scan flop at SS)
+     - -35
+   * - clock skew, taken whole
+     - -80
+   * - left for wires and logic, derated
+     - 554.5
+   * - the same in SS delay before the 5% derate
+     - 528
+
+At SS an RVT AO22 stage takes about 50 ps, so the seven levels of the 128-to-1
+select and the way select use about 400 ps. The wires from the SRAMs at the
+edges to the select logic in the centre are about 40 um long, and they and
+their buffers must fit in the remaining 128 ps. The tag compare runs beside
+the bit select and is ready before the way select needs it. LVT cells on this
+path buy about 20% of the logic delay if the routed margin is short. SLVT
+cells are used only if LVT is not enough, within the 35% share.
+
+Clock trees
+~~~~~~~~~~~
+
+The ``ch_clk`` insertion of 350 ps counts from the ``mem_hi_clk`` or
+``mem_lo_clk`` pin. The gate and merge cell of the switch take about 100 ps at
+SS, which leaves about 250 ps for the tree after the switch. One tree serves
+both rates and shift.
+
+The ``core_clk`` insertion of 600 ps counts from the top's port to every
+register of the hierarchy. The top balances its trunk to each partition's
+``core_clk`` pin against the partition's core-side insertion from its timing
+view. The longest trunk runs about 240 um from the north centre to the
+``core_clk`` pin of channel 0 or channel 3.
+
+Throughput
+~~~~~~~~~~
+
+A partition takes one lookup per ``ch_clk`` cycle, 1.067 G/s at full rate, so
+the four give 4.27 G/s against the 4.0 G/s that four lanes offer at one
+request per ``core_clk`` cycle. The margin is 6.7% of the offered rate. At
+reduced rate the four take 3.2 G/s, and the ingress queues back-pressure the
+lanes.
+
+Lanes served only from the heads of their queues would saturate near
+2.6 G/s on uniformly random channels (the head-of-line limit of a 4 x 4
+switch, 0.655 of the line rate). The per-channel regions and the match each
+cycle remove that limit on the request side, and the per-lane response queues
+remove it on the response side.
+
+The throughput is measured after warm-up with each channel's pages inside its
+128 cached lines and with no flips or commands in the window. The top
+testbench also reports the figure for uniformly random channels.
+
+Miss tolerance
+~~~~~~~~~~~~~~
+
+A lookup that misses to a new line costs three extra pipeline slots, two
+write cycles for the two beats and one replay. A channel is offered 1.0
+lookups per ns and takes 1.067 per ns. With a share ``m`` of new-line misses,
+full rate holds while ``1.0 x (1 + 3m) <= 1.067``, which gives ``m <= 2.2%``.
+Full rate therefore holds to about 2% new-line misses. A lookup that parks on
+a line already being filled costs only its replay.
+
+Parked lookups
+~~~~~~~~~~~~~~
+
+Every new lookup holds a parked slot from issue until it leaves compare, and a
+lookup that misses holds it until its replay leaves compare. By Little's law
+the slots in use are the lookup rate times the time each is held. The
+derivation takes these assumptions:
+
+* the lookup rate is the pipeline's maximum, 1 per ``ch_clk`` cycle,
+* a hit holds its slot for about 3 cycles (issue to compare),
+* the miss rate is the 2% tolerance above,
+* the fill latency is 120 cycles from issue to the replay leaving compare.
+  That is 100 ns (107 cycles) from command to the last read beat, which is an
+  assumption for the controller, plus about 13 cycles in the partition.
+
+The functional minimum is then ``1 x 3 + 1 x 0.02 x 120 = 5.4``, so 6
+slots. The smallest legal value, 16, holds a 2% miss rate up to a fill
+latency of about 650 cycles (610 ns), so every legal value meets the minimum,
+and the value is chosen by cell count. The 8 line entries hold new-line
+misses for the same time and cover 2% up to a fill latency of 400 cycles.
+
+A burst of misses to one new line can park far more lookups than any legal
+value, for example a lane that steps through the pages of a line that is
+being filled. New lookups then wait at issue while replays drain the table,
+so the burst costs throughput but not correctness.
+
+Derived sizes and margins
+-------------------------
+
+Macro areas come from the kit's LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area (um²)
+     - Count
+     - Total (um²)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 1404.5
+     - 8
+     - 11,235.8
+   * - ``fakeregfile_32x46``
+     - 6.08 x 16.80
+     - 102.1
+     - 8
+     - 817.2
+   * - ``fakeram7_64x21``
+     - 5.51 x 11.20
+     - 61.7
+     - 4
+     - 246.8
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 280.9
+     - 6
+     - 1685.4
+
+A partition holds 3075.0 um² of macros and the top 1685.4 um².
+
+Partition area
+~~~~~~~~~~~~~~
+
+The trial die is 126.144 x 104.220 um (2336 sites by 386 rows) and the core
+lies two rows inside it, 125.064 x 103.140 um or 12,899 um². At 52%,
+6707.5 um² holds macros, taps and cells. The macros take 3075.0 um², and taps
+every 25 um on about 380 rows take about 80 um², which leaves 3554 um² for
+24,000 cells, 0.148 um² per cell on average. A scan flop (``SDFHx1``) is
+0.365 um² and a simple gate about 0.085 um², so the trial outline holds
+24,000 cells if no more than about 23% of them are flops (about 5,400). The
+first synthesis checks this, and the outline follows its area at RTL freeze.
+
+Strip
+~~~~~
+
+Four partitions take 4 x 126.144 = 504.6 um of the width. With the 70 um spine
+the two channels share 15.4 um, 7.7 um each, within the 12 um limit. The band
+is 118 - 104.2 = 13.8 um tall. The strip is then 590 x 118 um, a ratio of
+5.0. The top owns 17,033 um² of it. Its 15,000 cells at 0.148 um² and its six
+SRAMs take 3907 um², 54% of the spine if they all stood there, and the top's
+cells may also use the band over the spine.
+
+Pin counts
+~~~~~~~~~~
+
+At a pin pitch of 0.192 um (four M5 tracks), the partition's 558 memory pins
+take 107.1 um of its 126 um south edge, and its 106 core-side pins take
+20.4 um of the north edge. The top's 289 lane pins take 55.5 um of the 70 um
+spine. The 106 west pins fit in the band's 13.8 um on M4 (287 tracks) and M6
+(215 tracks) at every other track with room for about 250. More scan chains
+need a taller band at the west end.
+
+Band routing
+~~~~~~~~~~~~
+
+The busiest cut of the band is just west of the spine. It carries the 96
+request and response nets of each of channels 0 and 1, about 100 nets from the
+west pins to the register port and the resets and scan nets of channels 2 and
+3, about 300 nets in all. M4 and M6 give about 500 tracks across the band
+before the grid's M6 straps, and M2 adds short-range capacity, so the cut is
+at about 60 to 70% of M4 and M6.
+
+Crossing FIFOs
+~~~~~~~~~~~~~~
+
+A pointer takes about eight cycles to go round a crossing FIFO: one to
+register it, two synchroniser stages on the far side, one for the flag, and
+the same back. A depth of eight sustains one word per cycle, and the 32
+entries give four times that, which absorbs bursts while the pipeline
+stalls for fills and replays.
+
+Power feed
+~~~~~~~~~~
+
+A north-south M7 strap that carries a uniform load and is fed at one end
+drops in proportion to ``L^2 / 2``, where ``L`` is its length. Fed at
+crossings a pitch ``s`` apart, it drops in proportion to ``s^2 / 8``. For the
+118 um strip and M8 straps every 20 um the ratio is
+``(118^2 / 2) / (20^2 / 8)``, about 140. This is why the top is fed at every
+crossing and not at single points.
