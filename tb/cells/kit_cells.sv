@@ -1,4 +1,5 @@
 // Kit cells used in the RTL, for the project's own simulations
+/* verilator lint_off DECLFILENAME */
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
   input  logic ENA,
