@@ -333,7 +333,7 @@ Response word
      - host lane: the request's tag. Device lane: ``{tag[15:8], sequence[7:0]}``
    * - [16]
      - ``bias``
-     - 0 host, 1 device; 0 when the status is not 0
+     - 0 host, 1 device; 0 when the status is 1
    * - [18:17]
      - ``status``
      - 0 done, 1 unsupported opcode, 2 device sequence mismatch
