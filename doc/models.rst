@@ -195,9 +195,9 @@ no flip in between.
 5. Repeat steps 1 and 2. Then pulse ``ch_rst_n`` in place of ``wdone``. A
    lookup of P must return 0.
 
-The partition description (Partition, Resets) starts issue once the tag
-store has been cleared, without waiting for this write-back. It needs the
-rule below.
+The partition now follows the rule below: after the tag clear, issue stays
+closed until the engine holds no write-back awaiting ``wdone`` (Partition,
+Resets).
 
 **Victim tag valid until the first beat** (pipeline model, mutant
 ``victim_tag_kept``). The first version of the model cleared the victim's tag

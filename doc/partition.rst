@@ -67,8 +67,9 @@ A word passes five stages. Every stage after fetch holds at most one word.
      - Checks both tags, selects the bit in each line SRAM and takes the hit
        way's bit into the respond register.
    * - respond
-     - Writes the answer into the output FIFO, parks the word, or hands it to
-       the flip unit or the rate change.
+     - Writes the answer into the output FIFO (or a command answer into its
+       command slot), parks the word, or hands it to the flip unit or the
+       rate change.
 
 A lookup that hits is issued in cycle 0, read in cycle 1, compared in cycle 2
 and written into the output FIFO at the end of cycle 3. It is therefore in
@@ -100,13 +101,20 @@ The read stage then holds its word and the issue stage waits behind it.
    * - flip with a write-back
      - 8 cycles, plus 1 for each fill beat that lands in them. The flip unit
        reads the line in two cycles and writes the changed word in a third.
-   * - command behind a command
-     - The second command waits at issue until the first is answered, and the
-       words behind it wait too.
-
-A flip with a write-back also waits before its line read if the engine still
-holds an older write-back. That happens only after a ``core_rst_n``, because a
-flip is answered after its own ``mem_wdone``.
+   * - flip that finds the flip unit busy
+     - 3 cycles when it parks, then 1 replay slot and the 8 cycles above once
+       the unit is free. Only requests to its line wait behind it.
+   * - command answer issued later
+     - 1 issue slot, ahead of replays. Every flip with a write-back and every
+       set rate is answered this way, and so is any command that finishes
+       while an older one is still open.
+   * - fifth open command
+     - It waits at issue until the oldest command is answered, and the words
+       behind it wait too.
+   * - set table base
+     - It waits at issue until every earlier command is answered.
+   * - set rate behind a set rate
+     - The second waits at issue until the first is answered.
 
 Line store and tag store
 ------------------------
@@ -164,7 +172,9 @@ fill identifier on the memory port.
      - the way is chosen and invalidated, and the fill is requested or
        outstanding
    * - ``READY``
-     - both beats are written and the tag is valid, so members replay
+     - both beats are written and the tag is valid, so members replay. A flip
+       to a cached line that must wait for the flip unit also takes its entry
+       in this state.
    * - ``FLIP``
      - a flip to a cached line holds the line's way until its write-back
        register is loaded
@@ -222,29 +232,74 @@ Flips
 ~~~~~
 
 A flip reaches respond with the current bit of its page. A flip whose new
-bias equals that bit is answered at once with the write-back bit clear. A flip
-to a cached line with no live entry takes an entry of its own in ``FLIP``. A
-flip that is a member of an entry replays in turn and uses that entry. A flip
-to a line that is not cached takes a fill entry like a lookup and parks on it.
+bias equals that bit finishes there with the write-back bit clear. A flip to a
+cached line with no live entry takes an entry of its own in ``FLIP`` when the
+flip unit is free. A flip that is a member of an entry replays in turn and
+uses that entry. A flip to a line that is not cached takes a fill entry like a
+lookup and parks on it.
 
 Once it has its entry and the bit differs, the flip unit reads the line in two
 cycles into the write-back register, with the new bias put in as the line is
 captured. It then writes the changed 128-bit word back into its line SRAM.
 This loads the write-back register, so the flip leaves its entry (a ``FLIP``
 entry frees) and issue resumes. The unit then requests the write-back, and
-answers the flip after ``mem_wdone`` with the write-back bit set. Issue stays
-stopped from a flip's issue until it is answered, parked or loaded, so no
-younger request can read its line in between.
+the flip finishes after ``mem_wdone`` with the write-back bit set. Issue stays
+stopped from a flip's issue until it leaves respond without starting the
+unit, or until it is loaded, so no younger request can read its line in
+between.
+
+The write-back register keeps its line until ``mem_wdone``, so that the
+engine can send it again after ``ch_rst_n``. The flip unit is therefore busy
+for a whole memory round trip, and a second flip must wait without stopping
+the channel:
+
+* A flip to a cached line that reaches respond while the unit is busy takes a
+  line entry in ``READY`` on its hit way and parks on it. Younger requests to
+  that line park behind it, and every other line goes on.
+* A parked flip replays only when the unit is idle, the engine holds no
+  write-back, no flip is in the pipeline and no other flip has been taken for
+  replay. The parked list whose head is such a flip waits, and the other
+  lists keep replaying.
+* The parked table tells the pipeline when it takes a flip for replay. From
+  then until that flip reaches respond, a new flip at respond parks, because
+  it may have passed the replay at issue.
 
 Commands
 ~~~~~~~~
 
-Only one command (flip, set rate, set table base or an ignored code) is in
-the pipeline or waiting at a time, so commands are answered in order with
-each other. Lookups continue past a command that waits for memory or for a
-rate change. A set table base loads the base register at respond and is
-answered there. A command answer that comes later is issued from a holding
-register ahead of replays and passes the pipeline like any word.
+Every command (flip, set rate, set table base or an ignored code) takes a
+slot of the 4-slot command queue at issue and keeps it until its answer is
+written, so commands are answered in issue order. The slot holds the word as
+it was issued. A command finishes in one of three places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Finishes
+   * - ignored code, set table base, flip to the bias already held
+     - at respond
+   * - flip with a write-back
+     - at ``mem_wdone``
+   * - set rate
+     - when the rate change has run
+
+A command that finishes at respond while it is the oldest open command is
+answered there. Any other command that finishes is marked done with its
+result bits in its slot. The oldest slot, once done, is issued ahead of
+replays and passes the pipeline like any word, and its slot frees when the
+answer is written. Lookups continue past every open command, so a flip that
+waits for ``mem_wdone`` stops only requests to its own line.
+
+A parked word keeps its command slot in its opcode field, which is 0 for every
+word that can park (a lookup or a flip). The field is cleared again on
+replay, so the answer echoes the opcode unchanged.
+
+A set rate starts the rate change at respond, while older flips may still be
+open. A set table base loads the base register at respond. Because it issues
+only when no command is open, the write-back of an earlier flip always has
+its address from the old base, also when ``ch_rst_n`` makes the engine send
+it again.
 
 An unsupported lane opcode passes the pipeline without a cache access and is
 answered at respond with bias 0.
@@ -288,7 +343,7 @@ Resets
    * - ``core_rst_n``
      - ``u_cache_rst`` on ``ch_clk``, three stages, both edges synchronised
      - ``ch_clk`` side of both FIFOs, pipeline, line entries, parked slots,
-       flip unit, base register and pending commands
+       flip unit, base register and command queue
    * - ``ch_rst_n``
      - ``u_engine_rst`` on ``ch_clk``, three stages
      - transfer engine, ``mem_rate``, the clock switch select. The switch
@@ -303,6 +358,14 @@ After release the tag store is cleared in 64 cycles, and only then does issue
 start. Until then the input FIFO shows the core side a full FIFO, through its
 own read-pointer crossing, so ``req_ready`` stays low and no other signal
 crosses between the clocks.
+
+Issue and the input FIFO stay held after the clear for as long as the engine
+holds a write-back that it carried across the reset. The hold ends when that
+write-back has its ``mem_wdone``, or when ``ch_rst_n`` has cleared the engine
+and the controller, which loses the write. A lookup issued earlier could
+return the bias of a flip that was never reported done, and a later
+``ch_rst_n`` could then return the page to its old bias. Every lookup after
+the release therefore sees the same result for such a flip.
 
 While the engine is in reset, every entry in ``FILL`` forgets that its fill was
 requested, and a flip waiting for ``mem_wdone`` goes back to requesting its
@@ -336,7 +399,10 @@ their test enable on ``scan_en``.
      - 2 x 256
    * - ``u_pipeline/u_parked_table/g_slot[*].u_gate``
      - parked slot, one gate per slot
-     - 47 each
+     - 45 each
+   * - ``u_pipeline/g_command[0..3].u_gate``
+     - command queue word, one gate per slot
+     - 46 each
    * - ``u_pipeline/u_base_gate``
      - table base register
      - 15
@@ -359,7 +425,7 @@ while replays drain the table.
 
 Cell counts from synthesis at the slow corner (RVT, SS) are given below. The
 timing-driven runs use a period of 937.5 ps, and the synthesis estimate of the
-layout missed it by 9 to 11 ps. Both figures are estimates, because the SRAM
+layout missed it by 5 to 7 ps. Both figures are estimates, because the SRAM
 views are typical only and nothing has been placed.
 
 .. list-table::
@@ -370,17 +436,17 @@ views are typical only and nothing has been placed.
      - Cells, timing-driven
      - Registers
    * - 16
-     - 11,363
-     - 11,631
-     - 3,506
+     - 11,909
+     - 11,917
+     - 3,656
    * - 32
-     - 13,300
-     - 13,546
-     - 4,396
+     - 13,740
+     - 13,849
+     - 4,514
    * - 48
-     - 15,222
-     - 15,756
-     - 5,309
+     - 15,719
+     - 16,433
+     - 5,395
 
 All three are well under the estimate of 24,000 cells for a partition, so
 the largest legal value, 48, comes nearest to it.

@@ -37,13 +37,13 @@ module flip_unit (
   output logic [12:0]  wb_line,
   output logic [511:0] wb_data,
   output logic         wb_first,
+  output logic         idle,
   output logic         busy,
   output logic         done
 );
 
   typedef enum logic [2:0] {
     IDLE,
-    WAIT_ENGINE,
     READ_LOW,
     READ_HIGH,
     WRITE,
@@ -97,11 +97,6 @@ module flip_unit (
       case (state)
         IDLE: begin
           if (start) begin
-            state <= wb_idle ? READ_LOW : WAIT_ENGINE;
-          end
-        end
-        WAIT_ENGINE: begin
-          if (wb_idle) begin
             state <= READ_LOW;
           end
         end
@@ -142,6 +137,7 @@ module flip_unit (
   end
 
   assign wb_first = state == POST;
+  assign idle = state == IDLE;
   assign busy = (state == READ_LOW) || (state == READ_HIGH) || (state == WRITE);
 
   // Address the line's two words of one beat in both memories

@@ -9,6 +9,7 @@ module line_table #(
   // Allocation at the respond stage
   input  logic             alloc_valid,
   input  logic             alloc_flip,
+  input  logic             alloc_ready,
   input  logic [12:0]      alloc_line,
   input  logic             alloc_way,
   input  logic [20:0]      alloc_tag_word,
@@ -304,7 +305,13 @@ module line_table #(
         case (state[e])
           FREE: begin
             if (alloc_valid && (alloc_index == 3'(e))) begin
-              state[e] <= alloc_flip ? FLIP : WAIT_WAY;
+              if (alloc_flip) begin
+                state[e] <= FLIP;
+              end else if (alloc_ready) begin
+                state[e] <= READY;
+              end else begin
+                state[e] <= WAIT_WAY;
+              end
               posted[e] <= 1'b0;
             end
           end

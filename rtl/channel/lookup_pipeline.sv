@@ -67,6 +67,8 @@ module lookup_pipeline #(
 
   localparam int SLOT_COUNT_BITS  = $clog2(PARKED_LOOKUPS + 1);
   localparam int ENTRY_COUNT_BITS = $clog2(PARKED_LOOKUPS + 8);
+  localparam int COMMAND_SLOTS    = 4;
+  localparam int PARKED_BITS      = 45;
 
   // Line entries
   logic [7:0]       entry_joinable;
@@ -85,8 +87,9 @@ module lookup_pipeline #(
   // Parked requests
   logic             replay_valid;
   logic [2:0]       replay_entry;
-  logic [46:0]      replay_data;
+  logic [PARKED_BITS-1:0] replay_data;
   logic             slot_freed;
+  logic             replay_flip_taken;
 
   // Flip unit
   logic             flip_line_read;
@@ -100,6 +103,10 @@ module lookup_pipeline #(
   logic             flip_loaded_own;
   logic             flip_done;
   logic             wb_first;
+  logic             flip_idle;
+  logic             flip_free;
+  logic             flip_claimed;
+  logic [1:0]       flip_slot;
 
   // Issue stage
   logic             new_command;
@@ -124,16 +131,27 @@ module lookup_pipeline #(
   logic [3:0]       entries_avail;
   logic [SLOT_COUNT_BITS-1:0] slots_returned;
   logic [3:0]       entries_returned;
-  logic             command_busy;
   logic             join_pending;
   logic [2:0]       join_entry;
   logic             flip_block;
   logic             clearing;
   logic [5:0]       clear_addr;
+  logic             orphan_pending;
 
+  // Command answers in order
+  logic [COMMAND_SLOTS-1:0][45:0] command_word;
+  logic [COMMAND_SLOTS-1:0][3:0]  command_result;
+  logic [COMMAND_SLOTS-1:0]       command_done;
+  logic [COMMAND_SLOTS-1:0]       command_clk;
+  logic [1:0]       command_head;
+  logic [1:0]       command_tail;
+  logic [2:0]       command_count;
+  logic             command_sent;
+  logic             command_push;
+  logic             command_pop;
   logic             complete_valid;
-  logic [45:0]      pending_word;
-  logic [3:0]       pending_result;
+  logic             rate_issued;
+  logic [1:0]       rate_slot;
 
   // Read stage
   logic             r_valid;
@@ -148,6 +166,8 @@ module lookup_pipeline #(
   logic             r_cause;
   logic             r_reserve;
   logic [3:0]       r_result;
+  logic [1:0]       r_slot;
+  logic             r_complete;
   logic             r_read;
   logic             r_free;
   logic             r_convert;
@@ -168,6 +188,8 @@ module lookup_pipeline #(
   logic             c_cause;
   logic             c_reserve;
   logic [3:0]       c_result;
+  logic [1:0]       c_slot;
+  logic             c_complete;
   logic             c_convert;
   logic             hit0;
   logic             hit1;
@@ -186,6 +208,8 @@ module lookup_pipeline #(
   logic             p_cause;
   logic             p_reserve;
   logic [3:0]       p_result;
+  logic [1:0]       p_slot;
+  logic             p_complete;
   logic             p_hit;
   logic             p_way;
   logic             p_bias;
@@ -193,13 +217,16 @@ module lookup_pipeline #(
   logic [12:0]      p_line;
   logic             p_cache;
   logic             p_fresh;
-  logic             p_flip_change;
+  logic             p_flip_differs;
+  logic             p_flip_start;
   logic             p_alloc_fill;
   logic             p_alloc_flip;
+  logic             p_alloc_wait;
   logic             p_park;
   logic             p_respond_cache;
   logic             p_respond;
   logic             p_leave;
+  logic             p_held;
   logic [3:0]       p_response_bits;
   logic             base_clk;
 
@@ -209,8 +236,9 @@ module lookup_pipeline #(
     .clk                (clk),
     .rst_n              (rst_n),
     .engine_open        (engine_rst_n),
-    .alloc_valid        (p_alloc_fill || p_alloc_flip),
+    .alloc_valid        (p_alloc_fill || p_alloc_flip || p_alloc_wait),
     .alloc_flip         (p_alloc_flip),
+    .alloc_ready        (p_alloc_wait),
     .alloc_line         (p_line),
     .alloc_way          (p_way),
     .alloc_tag_word     (p_tag_word),
@@ -249,20 +277,24 @@ module lookup_pipeline #(
     .freed_count        (entries_freed)
   );
 
+  // Park lookups and flips with their command slot in the opcode field, which is 0 for both
   parked_table #(
-    .PARKED_LOOKUPS (PARKED_LOOKUPS)
+    .PARKED_LOOKUPS (PARKED_LOOKUPS),
+    .DATA_BITS      (PARKED_BITS)
   ) u_parked_table (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .park_valid     (p_park),
     .park_entry     (p_member ? p_entry : alloc_index),
-    .park_data      ({p_alloc_fill, p_word}),
+    .park_data      ({p_word[45], p_alloc_fill, p_word[44:28], p_slot, p_word[23:0]}),
     .replay_allowed (entry_ready),
+    .flip_allowed   (flip_free && !flip_block),
     .replay_valid   (replay_valid),
     .replay_entry   (replay_entry),
     .replay_data    (replay_data),
     .replay_take    (take_replay),
+    .flip_taken     (replay_flip_taken),
     .slot_freed     (slot_freed)
   );
 
@@ -271,7 +303,7 @@ module lookup_pipeline #(
     .rst_n        (rst_n),
     .engine_open  (engine_rst_n),
     .scan_en      (scan_en),
-    .start        (p_flip_change),
+    .start        (p_flip_start),
     .start_line   (p_line),
     .start_bit    (p_word[8:0]),
     .start_way    (p_way),
@@ -296,6 +328,7 @@ module lookup_pipeline #(
     .wb_line      (wb_line),
     .wb_data      (wb_data),
     .wb_first     (wb_first),
+    .idle         (flip_idle),
     .busy         (flip_busy),
     .done         (flip_done)
   );
@@ -341,14 +374,16 @@ module lookup_pipeline #(
                       || (c_valid && !c_replay && (c_word[21:9] == new_line)));
 
   // Arbitrate completions first, then replays, then new words
-  assign issue_open = r_free && credit_ok && !flip_block && !clearing;
+  assign issue_open = r_free && credit_ok && !flip_block && !clearing && !orphan_pending;
   assign new_allowed = (!new_cache || ((slots_avail != '0) && (entries_avail != '0)))
-                    && (!new_command || !command_busy);
+                    && (!new_command || (command_count != 3'(COMMAND_SLOTS)))
+                    && ((new_kind != KIND_BASE) || (command_count == '0))
+                    && ((new_kind != KIND_RATE) || !rate_issued);
   assign take_complete = issue_open && complete_valid;
   assign take_replay = issue_open && !complete_valid && replay_valid;
   assign take_new = issue_open && !complete_valid && !replay_valid && in_valid && new_allowed;
   assign in_ready = take_new;
-  assign replay_flip = replay_data[45];
+  assign replay_flip = replay_data[44];
 
   // Stall the read stage from registered terms only. Each term may cost a cycle that it did not need.
   assign port_taken = beat_valid || invalidate_forced || flip_busy || clearing;
@@ -387,17 +422,20 @@ module lookup_pipeline #(
   always_ff @(posedge clk) begin
     if (take_complete) begin
       r_kind <= KIND_PASS;
-      r_word <= pending_word;
+      r_word <= command_word[command_head];
       r_replay <= 1'b0;
       r_member <= 1'b0;
       r_follower <= 1'b0;
       r_counted <= 1'b0;
       r_reserve <= 1'b0;
       r_cause <= 1'b0;
-      r_result <= pending_result;
+      r_result <= command_result[command_head];
+      r_complete <= 1'b1;
     end else if (take_replay) begin
       r_kind <= replay_flip ? KIND_FLIP : KIND_LOOKUP;
-      r_word <= replay_data[45:0];
+      r_word <= {replay_data[44], replay_data[42:26], 4'd0, replay_data[23:0]};
+      r_slot <= replay_data[25:24];
+      r_complete <= 1'b0;
       r_replay <= 1'b1;
       r_member <= 1'b1;
       r_follower <= 1'b0;
@@ -405,11 +443,13 @@ module lookup_pipeline #(
       r_entry <= replay_entry;
       r_way <= entry_way[replay_entry];
       r_reserve <= 1'b0;
-      r_cause <= replay_data[46];
+      r_cause <= replay_data[43];
       r_result <= 4'd0;
     end else if (take_new) begin
       r_kind <= new_kind;
       r_word <= in_data;
+      r_slot <= command_tail;
+      r_complete <= 1'b0;
       r_replay <= 1'b0;
       r_member <= new_cache && new_member;
       r_follower <= new_cache && new_follower;
@@ -486,6 +526,8 @@ module lookup_pipeline #(
       c_cause <= r_cause;
       c_reserve <= r_reserve;
       c_result <= r_result;
+      c_slot <= r_slot;
+      c_complete <= r_complete;
     end
   end
 
@@ -522,6 +564,8 @@ module lookup_pipeline #(
     p_cause <= c_cause;
     p_reserve <= c_reserve;
     p_result <= c_result;
+    p_slot <= c_slot;
+    p_complete <= c_complete;
     p_hit <= c_replay || hit0 || hit1;
     p_way <= c_way;
     p_bias <= (c_word[7] ^ c_way) ? bit1 : bit0;
@@ -536,13 +580,18 @@ module lookup_pipeline #(
   assign p_line = p_word[21:9];
   assign p_cache = p_valid && ((p_kind == KIND_LOOKUP) || (p_kind == KIND_FLIP));
   assign p_fresh = p_cache && !p_replay && !p_member;
-  assign p_flip_change = p_valid && (p_kind == KIND_FLIP) && (p_replay || (p_fresh && p_hit)) && (p_bias != p_word[44]);
+  assign p_flip_differs = p_valid && (p_kind == KIND_FLIP) && (p_bias != p_word[44]);
+  assign p_flip_start = p_flip_differs && (p_replay || (p_fresh && p_hit && flip_free));
   assign p_alloc_fill = p_fresh && !p_hit;
-  assign p_alloc_flip = p_fresh && p_hit && p_flip_change;
-  assign p_park = (p_cache && !p_replay && p_member) || p_alloc_fill;
-  assign p_respond_cache = p_cache && (p_replay || (p_fresh && p_hit)) && !p_flip_change;
+  assign p_alloc_flip = p_fresh && p_hit && p_flip_start;
+  assign p_alloc_wait = p_fresh && p_hit && p_flip_differs && !flip_free;
+  assign p_park = (p_cache && !p_replay && p_member) || p_alloc_fill || p_alloc_wait;
+  assign p_respond_cache = p_cache && (p_replay || (p_fresh && p_hit)) && !p_flip_differs;
   assign p_respond = p_respond_cache || (p_valid && ((p_kind == KIND_PASS) || (p_kind == KIND_BASE)));
   assign p_leave = p_respond_cache && p_replay;
+
+  // Hold a command answer that would pass an older command
+  assign p_held = p_respond && p_word[45] && !p_complete && (p_slot != command_head);
 
   always_comb begin
     if (p_respond_cache) begin
@@ -554,53 +603,122 @@ module lookup_pipeline #(
     end
   end
 
-  assign out_valid = p_respond;
+  assign out_valid = p_respond && !p_held;
   assign out_data = {p_word[45:22], lo_active, p_response_bits, p_word[16:0]};
 
-  // Hold a command that finishes later, and answer it through the issue stage
-  always_ff @(posedge clk) begin
-    if (p_flip_change || (p_valid && (p_kind == KIND_RATE))) begin
-      pending_word <= p_word;
-    end
-    if (p_flip_change) begin
-      pending_result <= {1'b1, p_replay && p_cause, p_replay, p_word[44]};
-    end else if (p_valid && (p_kind == KIND_RATE)) begin
-      pending_result <= 4'd0;
-    end
-  end
-
+  // Start the rate change at respond
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      complete_valid <= 1'b0;
       rate_request <= 1'b0;
-    end else begin
-      if (take_complete) begin
-        complete_valid <= 1'b0;
-      end else if (flip_done || (rate_done && rate_request)) begin
-        complete_valid <= 1'b1;
-      end
-      if (p_valid && (p_kind == KIND_RATE)) begin
-        rate_request <= 1'b1;
-      end else if (rate_done) begin
-        rate_request <= 1'b0;
-      end
+    end else if (p_valid && (p_kind == KIND_RATE)) begin
+      rate_request <= 1'b1;
+    end else if (rate_done) begin
+      rate_request <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (p_valid && (p_kind == KIND_RATE)) begin
       rate_value <= p_word[0];
+      rate_slot <= p_slot;
     end
   end
 
-  // Let one command through at a time, so that commands answer in order
+  // Let a second set rate issue only once the first is answered, so that each answer carries its own rate
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      command_busy <= 1'b0;
-    end else if (take_new && new_command) begin
-      command_busy <= 1'b1;
-    end else if (p_respond && p_word[45]) begin
-      command_busy <= 1'b0;
+      rate_issued <= 1'b0;
+    end else if (take_new && (new_kind == KIND_RATE)) begin
+      rate_issued <= 1'b1;
+    end else if (command_pop && (p_word[27:24] == 4'd1)) begin
+      rate_issued <= 1'b0;
+    end
+  end
+
+  // Keep every command from issue until its answer, in issue order
+  assign command_push = take_new && new_command;
+  assign command_pop = out_valid && p_word[45];
+  assign complete_valid = command_done[command_head] && !command_sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_head <= '0;
+      command_tail <= '0;
+      command_count <= '0;
+      command_sent <= 1'b0;
+    end else begin
+      if (command_push) begin
+        command_tail <= command_tail + 2'd1;
+      end
+      if (command_pop) begin
+        command_head <= command_head + 2'd1;
+      end
+      command_count <= command_count + 3'(command_push) - 3'(command_pop);
+      if (command_pop) begin
+        command_sent <= 1'b0;
+      end else if (take_complete) begin
+        command_sent <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < COMMAND_SLOTS; k++) begin : g_command
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (command_push && (command_tail == 2'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (command_clk[k])
+    );
+
+    logic [45:0] word;
+
+    always_ff @(posedge command_clk[k]) begin
+      word <= in_data;
+    end
+
+    assign command_word[k] = word;
+
+    // Mark a command finished at respond, at its wdone or at the end of its rate change
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        command_done[k] <= 1'b0;
+      end else if (command_pop && (command_head == 2'(k))) begin
+        command_done[k] <= 1'b0;
+      end else if ((p_held && (p_slot == 2'(k)))
+                || (flip_done && (flip_slot == 2'(k)))
+                || (rate_done && rate_request && (rate_slot == 2'(k)))) begin
+        command_done[k] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (p_held && (p_slot == 2'(k))) begin
+        command_result[k] <= p_response_bits;
+      end else if (p_flip_start && (p_slot == 2'(k))) begin
+        command_result[k] <= {1'b1, p_replay && p_cause, p_replay, p_word[44]};
+      end else if (rate_done && rate_request && (rate_slot == 2'(k))) begin
+        command_result[k] <= 4'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p_flip_start) begin
+      flip_slot <= p_slot;
+    end
+  end
+
+  // Give the flip unit to one flip at a time. A flip taken from the parked table holds it from then on,
+  // because a new flip can still pass it at issue.
+  assign flip_free = flip_idle && wb_idle && !flip_claimed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flip_claimed <= 1'b0;
+    end else if (replay_flip_taken) begin
+      flip_claimed <= 1'b1;
+    end else if (p_valid && p_replay && (p_kind == KIND_FLIP)) begin
+      flip_claimed <= 1'b0;
     end
   end
 
@@ -610,7 +728,7 @@ module lookup_pipeline #(
       flip_block <= 1'b0;
     end else if ((take_new && (new_kind == KIND_FLIP)) || (take_replay && replay_flip)) begin
       flip_block <= 1'b1;
-    end else if ((p_valid && (p_kind == KIND_FLIP) && !p_flip_change) || flip_loaded) begin
+    end else if ((p_valid && (p_kind == KIND_FLIP) && !p_flip_start) || flip_loaded) begin
       flip_block <= 1'b0;
     end
   end
@@ -636,7 +754,7 @@ module lookup_pipeline #(
                         + SLOT_COUNT_BITS'(p_valid && p_reserve && !p_park)
                         + SLOT_COUNT_BITS'(slot_freed);
   assign entries_returned = entries_avail
-                          + 4'(p_valid && p_reserve && !p_alloc_fill && !p_alloc_flip)
+                          + 4'(p_valid && p_reserve && !p_alloc_fill && !p_alloc_flip && !p_alloc_wait)
                           + 4'(entries_freed);
 
   always_ff @(posedge clk) begin
@@ -659,7 +777,7 @@ module lookup_pipeline #(
   end
 
   // Keep the core side from taking requests until the tag store is clear
-  assign accept_hold = clearing;
+  assign accept_hold = clearing || orphan_pending;
 
   // Clear the tag store after every reset
   always_ff @(posedge clk) begin
@@ -671,6 +789,16 @@ module lookup_pipeline #(
       if (clear_addr == 6'd63) begin
         clearing <= 1'b0;
       end
+    end
+  end
+
+  // Wait for the write-back that the engine carries across a reset. A lookup issued before its wdone
+  // could see a flip that was never reported done, and that ch_rst_n could still undo.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      orphan_pending <= 1'b1;
+    end else if (wb_idle) begin
+      orphan_pending <= 1'b0;
     end
   end
 

@@ -1,6 +1,7 @@
 // Parked requests and replay buffer
 module parked_table #(
-  parameter int PARKED_LOOKUPS = 32
+  parameter int PARKED_LOOKUPS = 32,
+  parameter int DATA_BITS      = 45
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -9,16 +10,18 @@ module parked_table #(
   // Park from the respond stage
   input  logic        park_valid,
   input  logic [2:0]  park_entry,
-  input  logic [46:0] park_data,
+  input  logic [DATA_BITS-1:0] park_data,
 
-  // Line entries whose data is in place
+  // Line entries whose data is in place, and whether a flip (top data bit set) may replay
   input  logic [7:0]  replay_allowed,
+  input  logic        flip_allowed,
 
   // Oldest request of a ready line, held for issue
   output logic        replay_valid,
   output logic [2:0]  replay_entry,
-  output logic [46:0] replay_data,
+  output logic [DATA_BITS-1:0] replay_data,
   input  logic        replay_take,
+  output logic        flip_taken,
   output logic        slot_freed
 );
 
@@ -26,12 +29,13 @@ module parked_table #(
 
   logic [PARKED_LOOKUPS-1:0]                slot_used;
   logic [PARKED_LOOKUPS-1:0][SLOT_BITS-1:0] slot_next;
-  logic [PARKED_LOOKUPS-1:0][46:0]          slot_data;
+  logic [PARKED_LOOKUPS-1:0][DATA_BITS-1:0] slot_data;
   logic [PARKED_LOOKUPS-1:0]                slot_clk;
 
   logic [7:0][SLOT_BITS-1:0]                head;
   logic [7:0][SLOT_BITS-1:0]                tail;
   logic [7:0]                               nonempty;
+  logic [7:0]                               head_flip;
 
   logic [SLOT_BITS-1:0]                     park_slot;
   logic [SLOT_BITS-1:0]                     park_tail;
@@ -59,7 +63,8 @@ module parked_table #(
   end
 
   // Choose the line to replay from a cycle ahead. A stale choice costs one idle cycle.
-  assign pop_ready = replay_allowed & nonempty;
+  // A list whose head is a flip waits until the flip unit is free, and the other lists go on.
+  assign pop_ready = replay_allowed & nonempty & (~head_flip | {8{flip_allowed}});
 
   always_ff @(posedge clk) begin
     chosen_entry <= 3'd0;
@@ -82,6 +87,7 @@ module parked_table #(
   assign slot_move = slot_valid && (!replay_valid || replay_take);
   assign pop = chosen_valid && pop_ready[chosen_entry] && (!slot_valid || slot_move);
   assign pop_entry = chosen_entry;
+  assign flip_taken = pop && head_flip[pop_entry];
   assign slot_freed = slot_move;
   assign pop_slot = head[pop_entry];
   assign pop_next = slot_next[pop_slot];
@@ -97,7 +103,7 @@ module parked_table #(
       .gated_clk   (slot_clk[s])
     );
 
-    logic [46:0] data;
+    logic [DATA_BITS-1:0] data;
 
     always_ff @(posedge slot_clk[s]) begin
       data <= park_data;
@@ -144,11 +150,14 @@ module parked_table #(
       if (pop && (pop_entry == 3'(e))) begin
         if (head[e] == tail[e]) begin
           head[e] <= park_slot;
+          head_flip[e] <= park_data[DATA_BITS-1];
         end else begin
           head[e] <= pop_next;
+          head_flip[e] <= slot_data[pop_next][DATA_BITS-1];
         end
       end else if (park_valid && (park_entry == 3'(e)) && !nonempty[e]) begin
         head[e] <= park_slot;
+        head_flip[e] <= park_data[DATA_BITS-1];
       end
 
       if (park_valid && (park_entry == 3'(e))) begin
