@@ -1,0 +1,28 @@
+# Tool command lines
+
+THREADS ?= 5
+
+# Synthesis
+SYNTH_VERSION = gatesyn --version
+SYNTH = gatesyn --run-record $(RESULTS_DIR)/synth.run.json $(TOOLS_DIR)/synth.tcl
+SYNTH_SCRIPTS = $(TOOLS_DIR)/synth.tcl
+
+# Place and route
+PNR_VERSION = laypnr -version
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+
+# Simulation
+SIM_VERSION = poppy --version
+SIM = poppy sim
+
+# Equivalence
+EQUIV_VERSION = eqcheck --version
+EQUIV = $(TOOLS_DIR)/equivalence.sh
+EQUIV_SCRIPTS = $(TOOLS_DIR)/equivalence.sh
+
+.PHONY: print-versions
+print-versions:
+	@$(SYNTH_VERSION)
+	@$(PNR_VERSION)
+	@$(SIM_VERSION)
+	@$(EQUIV_VERSION)
