@@ -1,0 +1,123 @@
+# Orihuela-BTC implementation flow
+
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+export FLOW_DIR := $(ROOT)/flow
+export TOOLS_DIR := $(ROOT)/tools
+export FLOW_HOME ?= /opt/orfs/flow
+
+include $(TOOLS_DIR)/tools.mk
+include $(FLOW_DIR)/asap7.cfg
+export THREADS
+
+STAGE = $(FLOW_DIR)/stage.sh
+
+.PHONY: all synth floorplan place abstract equivalence check-floorplan ci test
+.DEFAULT_GOAL := all
+all: top-place
+
+# The tests that CI runs
+test:
+	@$(ROOT)/checks/run_tests
+
+ci: test
+
+synth: channel-synth top-synth
+floorplan: channel-floorplan top-floorplan
+place: channel-place top-place
+abstract: channel-abstract
+equivalence: channel-equivalence
+check-floorplan: channel-check-floorplan top-check-floorplan
+
+# Level targets
+# channel-STAGE and top-STAGE run one level's stage in a make of its own,
+# where that level's settings are read.
+channel-%:
+	@$(MAKE) --no-print-directory LEVEL=btc_channel level-$*
+
+top-%: channel-abstract
+	@$(MAKE) --no-print-directory LEVEL=btc_top level-$*
+
+ifneq ($(LEVEL),)
+include $(FLOW_DIR)/$(LEVEL).cfg
+
+export DESIGN
+export RESULTS_DIR = $(ROOT)/build/$(LEVEL)
+IMAGE_STAGE ?= place
+export SDC_FILE = $(ROOT)/sdc/$(LEVEL)/flow.sdc
+export RTL_FILES = $(foreach folder,$(RTL_FOLDERS),$(sort $(wildcard $(ROOT)/rtl/$(folder)/*.sv)))
+
+PNR_STAGE = $(PNR) $(FLOW_DIR)/$(1).tcl
+
+# Each stage is hashed with its scripts and every setting that they read
+PARTITION_INPUTS = $(foreach master,$(PARTITION_MASTERS),$(PARTITION_VIEWS)/$(master).lef \
+  $(foreach corner,$(CORNERS),$(PARTITION_VIEWS)/$(master)_$(corner).lib))
+SDC_INPUTS = $(sort $(wildcard $(dir $(SDC_FILE))*.sdc))
+COMMON_INPUTS = $(FLOW_DIR)/common.tcl $(STAGE) $(SDC_INPUTS)
+
+.PHONY: level-synth level-floorplan level-pdn level-scan level-place level-image \
+  level-abstract level-equivalence level-check-floorplan level-check-floorplan-bad
+
+level-synth:
+	@mkdir -p $(RESULTS_DIR)
+	@$(STAGE) synth $(RESULTS_DIR)/synth.stamp $(RESULTS_DIR)/synth.v \
+	  --in $(RTL_FILES) $(SDC_INPUTS) $(SYNTH_SCRIPTS) $(STAGE) $(PARTITION_INPUTS) \
+	  -- $(SYNTH)
+	@grep -E '^(cells|registers|area|worst slack)' $(RESULTS_DIR)/synth_results.txt | sed 's/^/   /'
+
+level-floorplan: level-synth
+	@$(STAGE) floorplan $(RESULTS_DIR)/floorplan.stamp $(RESULTS_DIR)/floorplan.odb \
+	  --in $(RESULTS_DIR)/synth.stamp $(FLOW_DIR)/floorplan.tcl $(FLOORPLAN_MACROS_TCL) $(COMMON_INPUTS) \
+	    $(PARTITION_INPUTS) \
+	  -- $(call PNR_STAGE,floorplan)
+
+level-pdn: level-floorplan
+	@$(STAGE) pdn $(RESULTS_DIR)/pdn.stamp $(RESULTS_DIR)/pdn.odb \
+	  --in $(RESULTS_DIR)/floorplan.stamp $(FLOW_DIR)/pdn.tcl $(COMMON_INPUTS) \
+	  -- $(call PNR_STAGE,pdn)
+
+level-scan: level-pdn
+	@$(STAGE) scan_swap $(RESULTS_DIR)/scan_swap.stamp $(RESULTS_DIR)/scan_swap.odb \
+	  --in $(RESULTS_DIR)/pdn.stamp $(FLOW_DIR)/scan_swap.tcl $(COMMON_INPUTS) \
+	  -- $(call PNR_STAGE,scan_swap)
+
+level-place: level-scan
+	@$(STAGE) place $(RESULTS_DIR)/place.stamp $(RESULTS_DIR)/place.def \
+	  --in $(RESULTS_DIR)/scan_swap.stamp $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(COMMON_INPUTS) \
+	  -- $(call PNR_STAGE,place)
+
+level-image: level-place
+	@$(STAGE) image $(RESULTS_DIR)/image.stamp $(RESULTS_DIR)/place.png \
+	  --in $(RESULTS_DIR)/place.stamp $(FLOW_DIR)/image.tcl \
+	  -- env QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/image.tcl
+
+# Picture of any saved stage, outside the stamps
+level-picture:
+	@IMAGE_STAGE=$(IMAGE_STAGE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/image.tcl
+
+# One session for each corner, so that no view takes another corner's delays
+level-abstract: level-place
+	@for corner in $(CORNERS); do \
+	  ABSTRACT_CORNER=$$corner $(STAGE) abstract_$$corner $(RESULTS_DIR)/abstract_$$corner.stamp \
+	    $(RESULTS_DIR)/abstract/$(DESIGN)_$$corner.lib \
+	    --in $(RESULTS_DIR)/place.stamp $(FLOW_DIR)/abstract.tcl $(COMMON_INPUTS) \
+	    --var corner=$$corner \
+	    -- $(PNR) $(FLOW_DIR)/abstract.tcl || exit 1; \
+	done
+
+level-equivalence: level-place
+	@$(STAGE) equivalence $(RESULTS_DIR)/equivalence.stamp $(RESULTS_DIR)/equivalence/result.txt \
+	  --in $(RESULTS_DIR)/place.stamp $(EQUIV_SCRIPTS) $(STAGE) \
+	  --var EQUIV_CLOCKS=$(EQUIV_CLOCKS) SYNTH_PARAMETERS=$(SYNTH_PARAMETERS) \
+	  -- $(EQUIV)
+
+level-check-floorplan: level-place
+	@echo "== check_floorplan: $(RESULTS_DIR)/place.def"
+	@$(ROOT)/checks/floorplan_check $(RESULTS_DIR)/place.def
+
+# The same check on a copy with a pin moved, which must fail
+level-check-floorplan-bad: level-place
+	@echo "== check_floorplan_bad: $(RESULTS_DIR)/place.def"
+	@$(ROOT)/checks/floorplan_check_bad $(RESULTS_DIR)/place.def
+
+endif

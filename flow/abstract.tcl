@@ -1,0 +1,51 @@
+# Partition abstract for one corner
+
+source $::env(FLOW_DIR)/common.tcl
+set corner $::env(ABSTRACT_CORNER)
+set folder $results/abstract
+file mkdir $folder
+
+# Copy the constraints without their driving cells
+# A driving cell from the slow library would count its delay into every arc
+# of every corner's model, and would hide hold at the top. The whole folder is
+# copied because its files source each other.
+set copies $folder/sdc
+file mkdir $copies
+foreach file [glob [file dirname $::env(SDC_FILE)]/*.sdc] {
+  set source [open $file]
+  set text [string map {"\\\n" " "} [read $source]]
+  close $source
+  set kept {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+      lappend kept $line
+    }
+  }
+  set copy [open $copies/[file tail $file] w]
+  puts $copy [join $kept "\n"]
+  close $copy
+}
+set constraints $copies/[file tail $::env(SDC_FILE)]
+
+# Read the placed partition at this corner alone
+read_libraries $corner
+read_db $results/place.odb
+read_sdc $constraints
+source $::env(SET_RC_TCL)
+estimate_parasitics -placement
+
+# Derate the macros inside, whose views are typical only
+foreach master $::env(MACROS) {
+  set cells [get_lib_cells -quiet */$master]
+  if {[llength $cells] > 0} {
+    set_timing_derate -cell_delay -early [expr {2.0 - $::env(MACRO_DERATE)}] $cells
+    set_timing_derate -cell_delay -late $::env(MACRO_DERATE) $cells
+  }
+}
+
+# Write the views
+write_timing_model -library_name $::env(DESIGN)_$corner $folder/$::env(DESIGN)_$corner.lib
+if {$corner eq [lindex $::env(CORNERS) 0]} {
+  write_abstract_lef -bloat_occupied_layers $folder/$::env(DESIGN).lef
+}
+puts "Wrote the $corner view of $::env(DESIGN)"

@@ -1,0 +1,78 @@
+# Top macro and pin placement
+
+set grid_x $::env(MACRO_GRID_X)
+set grid_y $::env(MACRO_GRID_Y)
+set gap $::env(CHANNEL_GAP)
+set spine $::env(SPINE_WIDTH)
+
+# Partitions against the south edge in channel order
+# Channels 0 and 1, and 2 and 3, are parted by a plain channel, and the spine
+# lies between channels 1 and 2.
+set partition_master [lindex $::env(PARTITION_MASTERS) 0]
+lassign [master_size $partition_master] partition_width partition_height
+set partitions [macros_of $partition_master]
+if {[llength $partitions] != 4} {
+  error "expected four partitions, found [llength $partitions]"
+}
+set x $core_llx
+foreach name $partitions step [list $gap $spine $gap 0] {
+  place_macro -macro_name $name -location [list $x $core_lly] -orientation R0 -exact
+  set x [expr {$x + $partition_width + $step}]
+}
+set spine_llx [expr {$core_llx + 2 * $partition_width + $gap}]
+set spine_urx [expr {$spine_llx + $spine}]
+set spine_centre [expr {($spine_llx + $spine_urx) / 2.0}]
+
+# Queue SRAMs in the spine, two rows of three, pins towards its middle
+# The west column faces east (mirrored) and the others face west, so every
+# pin edge looks at the router logic between the columns.
+lassign [master_size $::env(SRAM_MASTERS)] sram_width sram_height
+set srams [macros_of $::env(SRAM_MASTERS)]
+set column_step [expr {($spine - 2 * $::env(MACRO_HALO) - $sram_width) / 2.0}]
+set top_row_y [snap [expr {$partition_height - $sram_height}] 0 $grid_y]
+set bottom_row_y [snap [expr {$top_row_y - $::env(SPINE_ROW_GAP) - $sram_height}] 0 $grid_y]
+set index 0
+foreach row_y [list $top_row_y $bottom_row_y] {
+  for {set column 0} {$column < 3} {incr column} {
+    set name [lindex $srams $index]
+    set sram_x [snap [expr {$spine_llx + $::env(MACRO_HALO) + $column * $column_step}] $core_llx $grid_x]
+    set orientation [expr {$column == 0 ? "MY" : "R0"}]
+    place_macro -macro_name $name -location [list $sram_x $row_y] -orientation $orientation -exact
+    incr index
+  }
+}
+
+# Memory pins under each partition, at the x of the partition's own pin
+set block [ord::get_db_block]
+set layer $::env(IO_LAYER_V)
+foreach name $partitions {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match mem_* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    foreach bterm [$net getBTerms] {
+      place_pin -pin_name [$bterm getName] -layer $layer -location [list $pin_x 0] -force_to_die_boundary
+    }
+  }
+}
+
+# Lanes and core_clk on the north edge over the spine
+place_pin_row [ordered_ports $::env(NORTH_PINS)] north $spine_centre $::env(PIN_PITCH)
+
+# Register port, resets and scan on the west edge of the band, on M4 and M6
+set band_lly [expr {$core_lly + $partition_height}]
+set west_ports [ordered_ports $::env(WEST_PINS)]
+set layers $::env(IO_LAYER_H)
+set pitch [expr {$::env(PIN_PITCH) / [llength $layers]}]
+set pin_y [expr {($band_lly + $core_ury) / 2.0 - ([llength $west_ports] - 1) * $pitch / 2.0}]
+set index 0
+foreach port $west_ports {
+  set pin_layer [lindex $layers [expr {$index % [llength $layers]}]]
+  place_pin -pin_name $port -layer $pin_layer -location [list 0 $pin_y] -force_to_die_boundary
+  set pin_y [expr {$pin_y + $pitch}]
+  incr index
+}
