@@ -25,7 +25,7 @@ foreach file [glob [file dirname $::env(SDC_FILE)]/*.sdc] {
   puts $copy [join $kept "\n"]
   close $copy
 }
-set constraints $copies/[file tail $::env(SDC_FILE)]
+set constraints $copies/$::env(VIEWS_SDC)
 
 # Read the placed partition at this corner alone
 read_libraries $corner

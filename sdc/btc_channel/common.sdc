@@ -1,0 +1,29 @@
+# Channel partition shared constraints
+
+source /opt/signoff/sdc.tcl
+
+# Derate cells and nets
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate the SRAMs
+# The SRAM views are typical only, so their cell delays take 10% each way at every corner.
+set sram_masters [get_lib_cells {*/fakeram7_64x21 */fakeram_256x128 */fakeregfile_32x46}]
+set_timing_derate -early -cell_delay 0.90 $sram_masters
+set_timing_derate -late -cell_delay 1.10 $sram_masters
+
+# Drive and load the pins
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# Bound the resets
+# The resets are asserted without a clock and released through a synchroniser in each domain, so their paths are bounded instead of timed.
+set reset_ports [get_ports {core_rst_n ch_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# Bound the synchronisers
+# The first stage of every synchroniser samples a signal from another clock, so its input is bounded below the shortest period instead of timed.
+set first_stages [get_pins -hierarchical *stages?0?*/D]
+set_max_delay 800 -ignore_clock_latency -to $first_stages
+set_false_path -hold -to $first_stages

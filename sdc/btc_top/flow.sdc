@@ -1,0 +1,18 @@
+# Top for the flow
+
+source [file join [file dirname [info script]] func_full.sdc]
+
+# Free the scan controls
+# The scan controls and the tester clock are freed so that placement and repair also see the paths that shift uses. The controls get a start clock and a bound only, because shift is judged in its own mode.
+set scan_controls [get_ports {scan_mode scan_en}]
+unset_case_analysis [get_ports {scan_mode scan_en scan_clk}]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+set_input_delay 0 -clock core_clk $scan_controls
+set_max_delay 5000 -ignore_clock_latency -from $scan_controls
+set_false_path -hold -from $scan_controls
+
+# Separate the tester clock from the functional roots
+# The test muxes at the core_clk and reg_clk roots pass either the functional clock or scan_clk, never both, and the freed controls above would otherwise time a core_clk launch against a scan_clk capture through the same tree.
+set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk reg_clk}]
