@@ -25,9 +25,20 @@ set spine_centre [expr {($spine_llx + $spine_urx) / 2.0}]
 
 # Queue SRAMs in the spine, two rows of three, pins towards its middle
 # The west column faces east (mirrored) and the others face west, so every
-# pin edge looks at the router logic between the columns.
+# pin edge looks at the router logic between the columns. SPINE_SRAMS lists
+# the top row and then the bottom row, each from west to east.
 lassign [master_size $::env(SRAM_MASTERS)] sram_width sram_height
-set srams [macros_of $::env(SRAM_MASTERS)]
+set srams {}
+foreach owner $::env(SPINE_SRAMS) {
+  set found [lsearch -all -inline -glob [macros_of $::env(SRAM_MASTERS)] "$owner.*"]
+  if {[llength $found] != 1} {
+    error "SPINE_SRAMS: $owner names [llength $found] SRAMs"
+  }
+  lappend srams [lindex $found 0]
+}
+if {[lsort $srams] ne [macros_of $::env(SRAM_MASTERS)]} {
+  error "SPINE_SRAMS does not name every SRAM of the top once"
+}
 set column_step [expr {($spine - 2 * $::env(MACRO_HALO) - $sram_width) / 2.0}]
 set top_row_y [snap [expr {$partition_height - $sram_height}] 0 $grid_y]
 set bottom_row_y [snap [expr {$top_row_y - $::env(SPINE_ROW_GAP) - $sram_height}] 0 $grid_y]

@@ -22,7 +22,7 @@ module btc_host_response (
   logic [3:0][4:0]  position;
   logic [2:0]       queued_count;
   logic [4:0]       write_pointer;
-  logic [4:0]       read_pointer;
+  logic [31:0]      read_select;
   logic [5:0]       queue_count;
   logic [23:0]      queue_head;
   logic [23:0]      entry_value [32];
@@ -33,9 +33,11 @@ module btc_host_response (
   assign queue_empty = (queue_count == 6'd0);
   assign refill      = !queue_empty && output_free;
 
-  // Send the first word straight out when nothing waits
+  // Send the first word straight out when nothing waits. The bypass takes only an empty output
+  // register and does not look at rsp_ready, which arrives late and would otherwise reach every
+  // queue entry. A word that meets a full output register is queued and follows a cycle later.
   assign first_write = write & ~(write - 4'd1);
-  assign bypass      = (write != 4'd0) && queue_empty && output_free;
+  assign bypass      = (write != 4'd0) && queue_empty && !output_valid;
 
   always_comb begin
     first_word = 24'd0;
@@ -89,18 +91,28 @@ module btc_host_response (
     assign entry_value[i] = value;
   end
 
-  assign queue_head = entry_value[read_pointer];
+  // Read the head through a one-hot pointer, which spares the decode ahead of the 32-way mux
+  always_comb begin
+    queue_head = 24'd0;
+    for (int i = 0; i < 32; i++) begin
+      if (read_select[i]) begin
+        queue_head = queue_head | entry_value[i];
+      end
+    end
+  end
 
   // A host lane holds at most 32 requests, so the queue and the output register never overflow.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 5'd0;
-      read_pointer  <= 5'd0;
+      read_select   <= 32'd1;
       queue_count   <= 6'd0;
     end else begin
       write_pointer <= write_pointer + {2'd0, queued_count};
-      read_pointer  <= read_pointer + {4'd0, refill};
-      queue_count   <= queue_count + {3'd0, queued_count} - {5'd0, refill};
+      if (refill) begin
+        read_select <= {read_select[30:0], read_select[31]};
+      end
+      queue_count   <= refill ? (queue_count + {3'd0, queued_count} - 6'd1) : (queue_count + {3'd0, queued_count});
     end
   end
 

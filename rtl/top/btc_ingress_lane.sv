@@ -70,12 +70,15 @@ module btc_ingress_lane #(
     end
   end
 
-  // Count requests between acceptance and response
+  // Count requests between acceptance and response. Both steps are formed ahead and picked by the
+  // two handshakes, which arrive late from the lane's ports.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
-    end else begin
-      outstanding <= outstanding + {{CREDIT_BITS{1'b0}}, accepted} - {{CREDIT_BITS{1'b0}}, response_done};
+    end else if (accepted && !response_done) begin
+      outstanding <= outstanding + 1'b1;
+    end else if (!accepted && response_done) begin
+      outstanding <= outstanding - 1'b1;
     end
   end
 

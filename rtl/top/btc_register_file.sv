@@ -42,9 +42,14 @@ module btc_register_file (
   logic [9:0]      held_address;
   logic [24:0]     held_data;
   logic [31:0]     read_value;
+  logic [31:0]     held_counter;
+  logic [31:0]     counter_pick;
+  logic [31:0]     counter_value;
+  logic            counter_read;
   logic            address_known;
   logic            address_read_only;
   logic [31:0]     selected_value;
+  logic            selected_counter;
   logic            selected_known;
   logic            selected_read_only;
   logic            execute;
@@ -59,9 +64,10 @@ module btc_register_file (
   logic [2:0]      flips_done_now;
   logic [15:0]     sequence_count_dev0;
   logic [15:0]     sequence_count_dev1;
-  logic [31:0]     channel_count [4][8];
+  logic [31:0]     channel_count [4][6];
   logic [31:0]     request_count [4];
   logic [31:0]     response_count [4];
+  logic [31:0]     counter_list [32];
   logic            base_clk;
   logic [3:0]      response_event;
 
@@ -106,18 +112,52 @@ module btc_register_file (
     end
   end
 
-  // Capture the held request
+  // Capture the held request, with the counter that its address names as a one-hot select. The
+  // select is decoded here, where the held word allows a relaxed bound, because the 32 counters are
+  // spread over the top and their read mux needs the whole cycle for its wires.
   always_ff @(posedge clk) begin
     if ((state == ACCESS_IDLE) && request_seen) begin
       held_write   <= access_write;
       held_address <= access_address;
       held_data    <= access_data;
+      for (int i = 0; i < 32; i++) begin
+        if (i < 24) begin
+          held_counter[i] <= !access_address[7] && (access_address[4:3] == 2'(i / 6)) && (access_address[2:0] == 3'(i % 6));
+        end else begin
+          held_counter[i] <= access_address[7] && (access_address[3] == 1'((i - 24) / 4)) && (access_address[1:0] == 2'(i % 4));
+        end
+      end
+    end
+  end
+
+  // Pick the addressed counter
+  for (genvar i = 0; i < 32; i++) begin : g_counter_list
+    if (i < 24) begin : g_channel
+      assign counter_list[i] = channel_count[i / 6][i % 6];
+    end else if (i < 28) begin : g_request
+      assign counter_list[i] = request_count[i - 24];
+    end else begin : g_response
+      assign counter_list[i] = response_count[i - 28];
+    end
+  end
+
+  always_comb begin
+    counter_pick = 32'd0;
+    for (int i = 0; i < 32; i++) begin
+      counter_pick = counter_pick | ({32{held_counter[i]}} & counter_list[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == ACCESS_DECODE) begin
+      counter_value <= counter_pick;
     end
   end
 
   // Decode the address
   always_comb begin
     selected_value     = 32'd0;
+    selected_counter   = 1'b0;
     selected_known     = 1'b1;
     selected_read_only = 1'b0;
     if (held_address[9:2] == 8'h01) begin
@@ -135,13 +175,10 @@ module btc_register_file (
       selected_value     = {sequence_count_dev1, sequence_count_dev0};
       selected_read_only = 1'b1;
     end else if ((held_address[9:5] == 5'b00010) && (held_address[2:0] < 3'd6)) begin
-      selected_value     = channel_count[held_address[4:3]][held_address[2:0]];
+      selected_counter   = 1'b1;
       selected_read_only = 1'b1;
-    end else if (held_address[9:2] == 8'h20) begin
-      selected_value     = request_count[held_address[1:0]];
-      selected_read_only = 1'b1;
-    end else if (held_address[9:2] == 8'h22) begin
-      selected_value     = response_count[held_address[1:0]];
+    end else if ((held_address[9:2] == 8'h20) || (held_address[9:2] == 8'h22)) begin
+      selected_counter   = 1'b1;
       selected_read_only = 1'b1;
     end else begin
       selected_known = 1'b0;
@@ -151,6 +188,7 @@ module btc_register_file (
   always_ff @(posedge clk) begin
     if (state == ACCESS_DECODE) begin
       read_value        <= selected_value;
+      counter_read      <= selected_counter;
       address_known     <= selected_known;
       address_read_only <= selected_read_only;
     end
@@ -166,7 +204,13 @@ module btc_register_file (
 
   always_ff @(posedge clk) begin
     if (execute) begin
-      access_read_data <= held_write ? 32'd0 : read_value;
+      if (held_write) begin
+        access_read_data <= 32'd0;
+      end else if (counter_read) begin
+        access_read_data <= counter_value;
+      end else begin
+        access_read_data <= read_value;
+      end
       access_error     <= !address_known || (held_write && address_read_only) || (held_write && flip_select && flip_full);
     end
   end
@@ -258,11 +302,7 @@ module btc_register_file (
     .value     (sequence_count_dev1)
   );
 
-  // Fill the two unused places of each channel block so that the read index stays in range
   for (genvar k = 0; k < 4; k++) begin : g_channel_count
-    assign channel_count[k][6] = 32'd0;
-    assign channel_count[k][7] = 32'd0;
-
     for (genvar i = 0; i < 6; i++) begin : g_event
       btc_event_counter u_count (
         .clk       (clk),

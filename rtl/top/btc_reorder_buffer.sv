@@ -33,6 +33,9 @@ module btc_reorder_buffer (
   logic [23:0]  write_word;
   logic [7:0]   write_slot;
   logic [15:0]  write_entry;
+  logic         store;
+  logic [7:0]   store_slot;
+  logic [15:0]  store_entry;
   logic [255:0] slot_filled;
   logic         head_filled;
   logic         collision;
@@ -43,7 +46,7 @@ module btc_reorder_buffer (
   logic [7:0]   fetched_slot;
   logic [15:0]  fetched_bypass_entry;
   logic [15:0]  fetched_entry;
-  logic         output_empty;
+  logic         output_valid;
   logic [2:0]   output_count;
   logic         sent;
 
@@ -97,14 +100,31 @@ module btc_reorder_buffer (
   assign write_slot  = write_word[7:0];
   assign write_entry = write_word[23:8];
 
-  assign buffer_write_enable = write;
-  assign buffer_write_addr   = write_slot[7:1];
-  assign buffer_write_data   = {16'd0, write_entry, 16'd0, write_entry};
-  assign buffer_write_mask   = write_slot[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  // Register the write next to the SRAM. The slot is marked filled only when the SRAM takes the
+  // word, one cycle after it leaves its stage, so a read never overtakes the write.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store <= 1'b0;
+    end else begin
+      store <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      store_slot  <= write_slot;
+      store_entry <= write_entry;
+    end
+  end
+
+  assign buffer_write_enable = store;
+  assign buffer_write_addr   = store_slot[7:1];
+  assign buffer_write_data   = {16'd0, store_entry, 16'd0, store_entry};
+  assign buffer_write_mask   = store_slot[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
   // Read the head slot once it is stored
   assign head_filled = slot_filled[head];
-  assign collision   = write && (write_slot[7:1] == head[7:1]);
+  assign collision   = store && (store_slot[7:1] == head[7:1]);
   assign read        = head_filled && !collision && output_room;
 
   assign buffer_read_enable = read;
@@ -135,7 +155,7 @@ module btc_reorder_buffer (
       slot_filled <= '0;
     end else begin
       for (int i = 0; i < 256; i++) begin
-        if (write && (write_slot == 8'(i))) begin
+        if (store && (store_slot == 8'(i))) begin
           slot_filled[i] <= 1'b1;
         end else if (fetched && !fetched_bypass && (fetched_slot == 8'(i))) begin
           slot_filled[i] <= 1'b0;
@@ -155,23 +175,23 @@ module btc_reorder_buffer (
     end
   end
 
-  btc_flop_fifo #(
+  btc_head_fifo #(
     .WIDTH (24),
     .DEPTH (4)
   ) u_output (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (fetched),
-    .push_data ({fetched_entry, fetched_slot}),
-    .pop       (sent),
-    .head_data (rsp_data),
-    .empty     (output_empty),
-    .full      (),
-    .count     (output_count)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (fetched),
+    .push_data  ({fetched_entry, fetched_slot}),
+    .pop        (sent),
+    .head_valid (output_valid),
+    .head_data  (rsp_data),
+    .full       (),
+    .count      (output_count)
   );
 
-  assign rsp_valid = rst_n && !output_empty;
+  assign rsp_valid = rst_n && output_valid;
   assign sent      = rsp_valid && rsp_ready;
 
 endmodule

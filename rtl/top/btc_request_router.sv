@@ -32,10 +32,12 @@ module btc_request_router (
   logic [3:0][3:0]  match;
   logic [3:0][1:0]  offer_start;
   logic [3:0][1:0]  accept_start;
+  logic [1:0]       merge_channel;
+  logic [45:0]      merge_command;
   logic [3:0]       channel_push;
   logic [3:0][45:0] channel_push_data;
   logic [3:0]       channel_pop;
-  logic [3:0]       output_empty;
+  logic [3:0]       output_valid;
 
   // Find channels with room for one more word
   for (genvar p = 0; p < 4; p++) begin : g_space
@@ -106,11 +108,20 @@ module btc_request_router (
   assign command_busy  = |command_stage;
   assign command_taken = command_stage[2];
 
+  // Copy the command next to the merge while it waits for the lane words. The command source
+  // holds it until it is taken, and lies far from the output queues.
+  always_ff @(posedge clk) begin
+    if (command_stage[1]) begin
+      merge_channel <= command_channel;
+      merge_command <= command_word;
+    end
+  end
+
   // Merge the words for each channel
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      channel_push[p]      = command_stage[2] && (command_channel == 2'(p));
-      channel_push_data[p] = channel_push[p] ? command_word : 46'd0;
+      channel_push[p]      = command_stage[2] && (merge_channel == 2'(p));
+      channel_push_data[p] = channel_push[p] ? merge_command : 46'd0;
       for (int l = 0; l < 4; l++) begin
         if (lane_word_valid[l] && (lane_word_channel[l] == 2'(p))) begin
           channel_push[p]      = 1'b1;
@@ -120,33 +131,37 @@ module btc_request_router (
     end
   end
 
-  // Queue the words in front of each channel
+  // Queue the words in front of each channel. The head is a register, so req_data leaves from a
+  // flop and has the whole cycle to reach the partition's pins.
   for (genvar p = 0; p < 4; p++) begin : g_output
-    btc_flop_fifo #(
+    btc_head_fifo #(
       .WIDTH (46),
       .DEPTH (OUTPUT_DEPTH)
     ) u_output (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .push      (channel_push[p]),
-      .push_data (channel_push_data[p]),
-      .pop       (channel_pop[p]),
-      .head_data (channel_req_data[p]),
-      .empty     (output_empty[p]),
-      .full      (),
-      .count     ()
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .push       (channel_push[p]),
+      .push_data  (channel_push_data[p]),
+      .pop        (channel_pop[p]),
+      .head_valid (output_valid[p]),
+      .head_data  (channel_req_data[p]),
+      .full       (),
+      .count      ()
     );
 
-    assign channel_req_valid[p] = rst_n && !output_empty[p];
+    assign channel_req_valid[p] = rst_n && output_valid[p];
     assign channel_pop[p]       = channel_req_valid[p] && channel_req_ready[p];
 
-    // Space counts every granted word until the channel takes it.
+    // Space counts every granted word until the channel takes it. The take comes late from the
+    // partition's req_ready, so it only picks between steps formed ahead.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         space[p] <= 4'(OUTPUT_DEPTH);
-      end else begin
-        space[p] <= space[p] - {3'd0, channel_granted[p]} + {3'd0, channel_pop[p]};
+      end else if (channel_pop[p] && !channel_granted[p]) begin
+        space[p] <= space[p] + 4'd1;
+      end else if (!channel_pop[p] && channel_granted[p]) begin
+        space[p] <= space[p] - 4'd1;
       end
     end
   end

@@ -98,26 +98,23 @@ module btc_response_router (
 
     // Stage the device words behind the channel. A device lane stores one word a cycle and runs at
     // that rate under full load, so the stages are deep enough to ride out the spread between channels.
+    // The head of each stage is a register, because the reorder buffer compares it with its head slot.
     for (genvar d = 0; d < 2; d++) begin : g_stage
-      logic stage_empty;
-
-      btc_flop_fifo #(
+      btc_head_fifo #(
         .WIDTH (24),
         .DEPTH (STAGE_DEPTH)
       ) u_stage (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .push      (lane_write[d + 2][p]),
-        .push_data (hold_lane_word[p]),
-        .pop       (stage_pop[d][p]),
-        .head_data (stage_head[d][p]),
-        .empty     (stage_empty),
-        .full      (stage_full[p][d]),
-        .count     ()
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .push       (lane_write[d + 2][p]),
+        .push_data  (hold_lane_word[p]),
+        .pop        (stage_pop[d][p]),
+        .head_valid (stage_ready[d][p]),
+        .head_data  (stage_head[d][p]),
+        .full       (stage_full[p][d]),
+        .count      ()
       );
-
-      assign stage_ready[d][p] = !stage_empty;
     end
   end
 
