@@ -16,3 +16,7 @@ set_false_path -hold -from $scan_controls
 # Separate the tester clock from the functional roots
 # The test muxes at the core_clk and reg_clk roots pass either the functional clock or scan_clk, never both, and the freed controls above would otherwise time a core_clk launch against a scan_clk capture through the same tree.
 set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk reg_clk}]
+
+# Keep the freed scan controls off the output budgets
+# scan_mode and scan_en are static in every functional mode, so a path from them to an output port is timed only in shift, where its own mode bounds it.
+set_false_path -from $scan_controls -to [all_outputs]
