@@ -297,6 +297,9 @@ Checks
    * - miss
      - 0 with status 1. Must be 1 when no other lookup or flip of the line
        was accepted since the last ``core_rst_n``.
+   * - throughput
+     - ``lookups_per_ns`` and ``lookups_per_ns_reduced`` reach at least 98%
+       of their goals.
    * - lane limits
      - A host lane never holds more than 32 requests and a device lane
        never more than 256. With its ``rsp_ready`` held low, a lane reaches
@@ -314,7 +317,9 @@ Checks
        accepted only until the first fill on the new base, or 500 ns after
        the ``CH_BASE`` write.
    * - ``memK_rate``
-     - Changes only to a rate that ``RATE`` asked for.
+     - Changes only to a rate that ``RATE`` asked for. Once ``RATE`` reports
+       the requested rates, every ``memK_rate`` equals them and stays until
+       the next ``RATE`` write.
    * - ``memK_clk``
      - No high or low phase is under 468.75 ps. Outside a rate change and
        ``ch_rst_n`` every period is exactly that of the rate in
@@ -359,71 +364,76 @@ command's options.
        with rotating and with uniformly random channels, and at reduced
        rate, then every counter
      - 11.7 us
-     - 1.1 s
+     - 0.7 s
    * - ``+test=rate``
      - each channel to reduced rate and back under sustained lookups with
-       misses and flips, every channel at once, and a request taken back
-       while the port drains slow fills
-     - 9.5 us
-     - 0.7 s
+       misses and flips, a request taken back while the port drains slow
+       fills, twelve quick switches of random channels, and every
+       channel at once
+     - 15.4 us
+     - 1.0 s
    * - ``+test=backpressure``
      - each response lane stalled until it holds 32 or 256 requests while the
-       other lanes go on, then random ``rsp_ready`` on every lane with
-       the sequence numbers wrapping
-     - 9.4 us
-     - 0.9 s
+       other lanes go on, a miss flood on each channel against slow
+       fills, then random ``rsp_ready`` on every lane with the sequence
+       numbers wrapping
+     - 11.7 us
+     - 0.8 s
    * - ``+test=errors``
      - sequence mismatches and unsupported opcodes on every lane, both on one
        request, ``ERROR`` cleared bit by bit, writes to ``SEQ_ERRORS``
      - 13.1 us
-     - 1.1 s
+     - 0.7 s
    * - ``+test=flips``
      - eight flips of one page under lookups from every lane, two flips back to
        back, a flip to the bias in force, flips behind a slow ``wdone``,
        flips to lines that are not cached, and the flip queue full with
        a ``RATE`` write behind it
-     - 19.4 us
-     - 1.0 s
+     - 19.6 us
+     - 1.1 s
    * - ``+test=registers``
      - reset values, every register read and written, ``reg_error`` for
-       read-only and unused addresses, new table bases under traffic, and a
-       600 ns ``core_rst_n`` with register accesses and requests offered
+       read-only and unused addresses, new table bases under traffic,
+       and a 600 ns ``core_rst_n`` with register accesses and requests
+       offered
      - 28.2 us
-     - 1.4 s
+     - 1.6 s
    * - ``+test=reset_core``
      - ``core_rst_n`` in traffic with flips in flight, at each of 28 cycles of
-       a lookup's round trip, and at each 5 ns of a register access
-     - 15.2 us
-     - 1.2 s
+       a lookup's round trip, and at 24 points of a register access that
+       writes ``CH_BASE0`` or reads a counter
+     - 18.1 us
+     - 1.0 s
    * - ``+test=reset_channel``
      - ``ch_rst_n`` of each channel in traffic, at each of 12 cycles after a
        fill command and after a write-back command, with ``wdone`` held,
        and at 8 points of a rate change
-     - 13.4 us
-     - 0.8 s
+     - 13.9 us
+     - 0.9 s
    * - ``+test=reset_reg``
      - ``reg_rst_n`` in traffic, and at each 5 ns of a ``FLIP_CMD`` write and
        of a ``SCRATCH`` write, with an access in the first cycle after
        each
      - 12.3 us
-     - 0.9 s
+     - 0.8 s
    * - ``+test=reset_all``
      - ``core_rst_n``, ``ch_rst_n``, ``reg_rst_n``, ``core_rst_n`` with
        ``ch_rst_n``, and every reset together, each at its minimum
        length from random traffic
-     - 17.1 us
-     - 1.0 s
+     - 17.0 us
+     - 0.9 s
    * - ``+test=random +seed=1``
      - sixteen rounds of random traffic, flips, rate requests and lane stalls
-     - 11.4 us
+     - 12.6 us
      - 0.7 s
    * - ``+test=random +seed=2``
      - the same with another seed
-     - 11.8 us
+     - 13.1 us
      - 0.7 s
 
-Together the runs take about 172 us of simulated time and 12 s to run. Every
-run drives each clock at its period and checks every ``memK_clk`` phase.
+Together the runs take about 187 us of simulated time and 11 to 13 s to run,
+depending on the load of the machine. Every run drives each clock at its
+period and checks every ``memK_clk`` phase.
 
 Results
 ~~~~~~~
@@ -443,16 +453,19 @@ flip or command in the window.
      - 4.000
    * - ``lookups_per_ns_reduced``
      - 3.2
-     - 3.239
+     - 3.245
    * - ``lookups_per_ns_random``
      - none
-     - 3.659
+     - 3.52 to 3.70
    * - ``miss_rate_pct`` (each window)
      - none
      - 0.00
    * - ``memclk_min_phase_ps`` (rate run)
      - 468.75 at least
      - 468.75
+
+The random-channel figure has moved between the values shown as the RTL
+changed, and it has no goal of its own.
 
 Reading of the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -475,6 +488,10 @@ following reading.
 * The bench asserts ``ch_rst_n`` during a rate change only after
   ``memK_rate`` has moved, and writes ``RATE`` again afterwards, because the
   rate that ``RATE`` reports after a channel reset is not specified.
+* ``RATE`` shows only the last report of each channel. A request that is
+  taken back before it is reported leaves set-rate commands that ``RATE``
+  cannot show, so the bench then allows either rate on that channel for 1 us
+  after ``RATE`` matches the request again.
 
 Limits of the bench
 ~~~~~~~~~~~~~~~~~~~
