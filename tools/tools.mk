@@ -26,3 +26,8 @@ print-versions:
 	@$(PNR_VERSION)
 	@$(SIM_VERSION)
 	@$(EQUIV_VERSION)
+
+# Clock tree, routing and final stages
+# These stages take eight threads whatever THREADS is set to.
+ROUTE_THREADS = 8
+PNR_ROUTE = laypnr -threads $(ROUTE_THREADS) -no_splash -exit
