@@ -120,4 +120,45 @@ level-check-floorplan-bad: level-place
 	@echo "== check_floorplan_bad: $(RESULTS_DIR)/place.def"
 	@$(ROOT)/checks/floorplan_check_bad $(RESULTS_DIR)/place.def
 
+# Clock tree, routing and final layout
+.PHONY: level-cts level-route level-final
+
+ROUTE_STAGE = $(PNR_ROUTE) $(FLOW_DIR)/$(1).tcl
+LATE_INPUTS = $(COMMON_INPUTS) $(FLOW_DIR)/corners.tcl
+
+level-cts: level-place
+	@$(STAGE) cts $(RESULTS_DIR)/cts.stamp $(RESULTS_DIR)/cts.odb \
+	  --in $(RESULTS_DIR)/place.stamp $(FLOW_DIR)/cts.tcl $(LATE_INPUTS) \
+	  -- $(call ROUTE_STAGE,cts)
+	@grep -h -E '^cts \w+:' $(RESULTS_DIR)/reports/cts.rpt | sed 's/^/   /'
+
+level-route: level-cts
+	@$(STAGE) route $(RESULTS_DIR)/route.stamp $(RESULTS_DIR)/route.odb \
+	  --in $(RESULTS_DIR)/cts.stamp $(FLOW_DIR)/route.tcl $(LATE_INPUTS) \
+	  -- $(call ROUTE_STAGE,route)
+	@grep -h -E '^route \w+:' $(RESULTS_DIR)/reports/route.rpt | sed 's/^/   /'
+
+# The GDS holds the kit's cell layouts, and the SRAM cells stay empty because
+# the kit gives them LEF views only
+level-final: level-route
+	@$(STAGE) final $(RESULTS_DIR)/final.stamp $(RESULTS_DIR)/final.odb \
+	  --in $(RESULTS_DIR)/route.stamp $(FLOW_DIR)/finish.tcl $(LATE_INPUTS) \
+	  -- $(call ROUTE_STAGE,finish)
+	@$(STAGE) gds $(RESULTS_DIR)/gds.stamp $(RESULTS_DIR)/final.gds \
+	  --in $(RESULTS_DIR)/final.stamp $(FLOW_DIR)/gds.py $(LAYOUT_TECH) $(GDS_CELLS) \
+	  --var 'GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)' \
+	  -- klayout -zz -r $(FLOW_DIR)/gds.py -rd design=$(DESIGN) -rd def_file=$(RESULTS_DIR)/final.def \
+	    -rd tech=$(LAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" -rd cells="$(GDS_CELLS)" \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$(RESULTS_DIR)/final.gds
+	@IMAGE_STAGE=final $(STAGE) final_image $(RESULTS_DIR)/final_image.stamp $(RESULTS_DIR)/final.png \
+	  --in $(RESULTS_DIR)/final.stamp $(FLOW_DIR)/image.tcl \
+	  -- env QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/image.tcl
+	@for mode in $(CLOCK_REPORT_MODES); do \
+	  CLOCK_REPORT_MODE=$$mode $(STAGE) clocks_$$mode $(RESULTS_DIR)/clocks_$$mode.stamp \
+	    $(RESULTS_DIR)/reports/final_$${mode}_clocks.rpt \
+	    --in $(RESULTS_DIR)/final.stamp $(FLOW_DIR)/clock_report.tcl $(LATE_INPUTS) \
+	    -- $(call ROUTE_STAGE,clock_report) || exit 1; \
+	done
+	@grep -h -E '^final \w+:' $(RESULTS_DIR)/reports/final.rpt | sed 's/^/   /'
+
 endif

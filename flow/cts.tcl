@@ -1,0 +1,136 @@
+# Clock tree
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/corners.tcl
+load_repair_corners place
+set block [ord::get_db_block]
+
+# Price clock wires on M5
+# The platform's clock estimate assumes 51 ohm/um, while the clock nets are
+# routed on M4 to M6 and M5 has 19 ohm/um.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+
+# Move the clock switch beside its pins
+# Placement pulls the switch towards the middle of the registers that it
+# clocks, which puts a long wire between the memory clock pins and its gates
+# and another back to the forwarded clock port. Beside the pins, both source
+# trees and the forwarded clock stay short and the whole wire is paid once,
+# in the trunk of the ch_clk tree.
+set switch_cells {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(CLOCK_SWITCH_INSTANCE).* [$inst getName]]} {
+    lappend switch_cells $inst
+  }
+}
+set port_box [[$block findBTerm $::env(FORWARDED_CLOCK_PORT)] getBBox]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set switch_x [expr {min([$port_box xMin], [$core xMax] - $::env(CLOCK_SWITCH_ROOM) * $dbu)}]
+set switch_y [expr {[$core yMin] + $::env(CLOCK_SWITCH_ROOM) * $dbu / 2}]
+foreach inst $switch_cells {
+  $inst setLocation [expr {int($switch_x)}] [expr {int($switch_y)}]
+}
+detailed_placement
+puts "Moved [llength $switch_cells] cells of the clock switch beside its pins"
+
+# Put each SRAM clock pin behind a buffer of its own
+# As direct sinks the SRAMs would get a macro tree of their own, which arrives
+# well ahead of the registers that capture their read data. Behind a buffer
+# at the pin they are balanced as a branch of the register tree.
+set sram_index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(SRAM_MASTERS)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $::env(SRAM_CLOCK_PINS)} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
+      -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name sram_clkbuf_$sram_index -net_name sram_clknet_$sram_index
+    incr sram_index
+  }
+}
+detailed_placement
+puts "Put $sram_index SRAM clock pins behind buffers of their own"
+
+# Keep the forwarded clock port on the root
+# mem_clk is taken from the switch output ahead of the tree, so its port
+# leaves the net while the tree is built and rejoins the root afterwards.
+set forwarded_port [$block findBTerm $::env(FORWARDED_CLOCK_PORT)]
+set forwarded_net [$forwarded_port getNet]
+set root_driver ""
+foreach iterm [$forwarded_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set root_driver $iterm
+  }
+}
+$forwarded_port disconnect
+set port_net [odb::dbNet_create $block $::env(FORWARDED_CLOCK_PORT)_port]
+$forwarded_port connect $port_net
+
+# Build the tree
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -no_inverters \
+  -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+
+# Rejoin the forwarded clock port to the switch output
+$forwarded_port disconnect
+odb::dbNet_destroy $port_net
+$forwarded_port connect [$root_driver getNet]
+
+# Buffer the ports
+# Every port that switches needs a buffer of its own at sign-off. The clock
+# inputs have the tree's root buffers, and mem_clk gets its buffer from the
+# root net, so the forwarded clock still leaves ahead of the tree.
+buffer_ports -inputs -outputs
+
+# Buffer the clock ports that drive a gate directly
+# The tree builder hangs the switch's gates straight on mem_hi_clk and
+# mem_lo_clk, which sign-off takes as a port without a buffer.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set net [$bterm getNet]
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {$unbuffered} {
+    set name [$bterm getName]
+    insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) end] -net [get_nets [$net getName]] \
+      -buffer_name ${name}_port -net_name ${name}_buffered
+    puts "Buffered clock port $name"
+  }
+}
+detailed_placement
+
+# Time with the tree
+# The constraints are read again so that the port budgets take the mean
+# register clock arrival as their reference.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+report_clock_tree cts_built [lindex $::env(REPAIR_CORNERS) 0] $::env(REPORT_CLOCKS)
+
+# Repair slew, setup and hold
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_hold
+
+# Legalise
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_tree cts [lindex $::env(REPAIR_CORNERS) 0] $::env(REPORT_CLOCKS)
+report_corners cts
+save_stage cts
