@@ -17,10 +17,3 @@ set_false_path -hold -from $scan_controls
 # The switch passes scan_clk only with scan_mode high, when neither functional clock reaches a register.
 set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk ch_clk ch_clk_out}]
 
-# Drop chain links between the functional clocks
-# A chain link from a core_clk register to a ch_clk register, or back, is a path only in shift, where both run on scan_clk and the shift mode times it.
-set scan_inputs [get_pins -quiet -hierarchical */SI]
-if {[llength $scan_inputs] > 0} {
-  set_false_path -from [get_clocks core_clk] -to [get_clocks ch_clk] -through $scan_inputs
-  set_false_path -from [get_clocks ch_clk] -to [get_clocks core_clk] -through $scan_inputs
-}
