@@ -54,20 +54,28 @@ foreach row_y [list $top_row_y $bottom_row_y] {
 }
 
 # Memory pins under each partition, at the x of the partition's own pin
+# Ports are paired with partition pins by name (memK_cmd_valid with mem_cmd_valid
+# of u_channelK), because synthesis may put a buffer between the two.
 set block [ord::get_db_block]
 set layer $::env(IO_LAYER_V)
 foreach name $partitions {
+  if {![regexp {(\d+)$} $name -> channel]} {
+    error "partition $name has no channel number"
+  }
   set inst [$block findInst $name]
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![string match mem_* [[$iterm getMTerm] getName]]} {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match mem_* $pin] || [$iterm isSpecial]} {
       continue
+    }
+    set port [regsub {^mem_} $pin "mem${channel}_"]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "partition pin $name/$pin has no port $port"
     }
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    foreach bterm [$net getBTerms] {
-      place_pin -pin_name [$bterm getName] -layer $layer -location [list $pin_x 0] -force_to_die_boundary
-    }
+    place_pin -pin_name $port -layer $layer -location [list $pin_x 0] -force_to_die_boundary
   }
 }
 

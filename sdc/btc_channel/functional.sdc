@@ -18,10 +18,9 @@ set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]
 
-# Drop chain links between the functional clocks
-# A chain link from a core_clk register through a lockup latch to a ch_clk register, or back, carries data only in shift, where every register runs on scan_clk and the shift mode times it. In the functional modes the two clocks are asynchronous and the link is not a path.
-set scan_inputs [get_pins -quiet -hierarchical */SI]
-if {[llength $scan_inputs] > 0} {
-  set_false_path -from [get_clocks core_clk] -to [get_clocks ch_clk] -through $scan_inputs
-  set_false_path -from [get_clocks ch_clk] -to [get_clocks core_clk] -through $scan_inputs
-}
+# Bound every path between the two functional clocks
+# core_clk and ch_clk are asynchronous. Besides the synchroniser inputs above, the only paths between them are chain links through the lockup latches, which carry data only in shift, where every register runs on scan_clk and the shift mode times them. They are bounded like any other crossing, and their hold checks are dropped.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ch_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ch_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks ch_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ch_clk] -to [get_clocks core_clk]
