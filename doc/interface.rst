@@ -409,7 +409,9 @@ The partition changes rate only with the controller's agreement:
 3. The controller stops its own DRAM traffic and then drives ``rate_ack``
    to the same value. It must not change ``rate_ack`` otherwise.
 4. The partition switches ``ch_clk``. The clock stops for a few cycles of the
-   slower source and restarts at the new rate with no short phase.
+   slower source and restarts at the new rate with no short phase. The clock
+   period that contains the stop lasts at least two ``memK_lo_clk`` periods
+   (2.5 ns).
 5. The partition issues commands again. The controller holds ``cmd_ready``
    and ``wdata_ready`` low until its retraining is complete.
 
@@ -493,7 +495,11 @@ The register port is a four-phase handshake. The requester sets ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` and then raises ``reg_req``. The block raises
 ``reg_ack`` when the access is done, with ``reg_rdata`` and ``reg_error``
 valid while it is high. The requester then lowers ``reg_req``, and the block
-lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. An
+lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. The
+requester may set ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raise
+``reg_req`` in the same ``reg_clk`` cycle. ``reg_rdata`` and ``reg_error``
+change only as ``reg_ack`` rises, and otherwise keep the values of the last
+access (0 after ``reg_rst_n``). An
 access to an address not in the table, or a write to a read-only register,
 answers with ``reg_error`` 1 and changes nothing. Reads of unused bits
 return 0.

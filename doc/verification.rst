@@ -101,11 +101,15 @@ These are checked at every rising edge of the clock of the port.
        the change.
    * - ``ch_rst_n``
      - The port is quiet within eight cycles of the reset. The first
-       command after release repeats a write-back that was lost.
+       command after release repeats a write-back that was lost, unless
+       ``core_rst_n`` was asserted between the reset and that command.
    * - ``mem_clk``
-     - No high or low phase is under 468.75 ps. Three cycles after a
-       set-rate answer, the period is 0.9375 ns or 1.25 ns as requested and
-       both ``mem_rate`` and ``mem_rate_ack`` show the new rate.
+     - No high or low phase is under 468.75 ps, counted from the first
+       release of ``ch_rst_n``. A period that is neither 0.9375 ns nor
+       1.25 ns belongs to a change of rate and must last at least 2.5 ns.
+       Three cycles after a set-rate answer, the period is 0.9375 ns or
+       1.25 ns as requested and both ``mem_rate`` and ``mem_rate_ack`` show
+       the new rate.
 
 Memory controller model
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -116,8 +120,10 @@ order, mixes the beats of different fills, and returns a line only after
 every earlier write to it has its data, so commands to one line complete in
 order. It pulses ``wdone`` in command order after a random latency, and only
 then commits the line. When ``ch_rst_n`` is asserted, every fill outstanding
-and every write that was taken but not done is lost. For a rate change it
-finishes its writes, drives ``mem_rate_ack`` a few cycles later, and holds
+and every write that was taken but not done is lost. The model also sees
+``core_rst_n``, because a lost write-back has no line entry left to repeat
+it once the core side has been reset too. For a rate change it finishes its
+writes, drives ``mem_rate_ack`` a few cycles later, and holds
 ``mem_cmd_ready`` and ``mem_wdata_ready`` low for the retraining time. The
 bench sets its behaviour through plain inputs.
 
@@ -159,7 +165,8 @@ runs take under 3 s of wall-clock time.
      - Full to reduced to full under sustained lookups with misses, then
        again with flips, a set-rate to the rate in force and a slow
        controller. Set-rate commands back to back, each of which must answer
-       with its own rate. Prints ``FIGURE min_mem_clk_phase_ps``.
+       with its own rate. Prints ``FIGURE min_mem_clk_phase_ps`` and the
+       shortest period in which the clock stopped.
    * - ``+test=core_reset``
      - ``core_rst_n`` with fills outstanding whose data returns after
        release, during a write-back, and from random traffic, with a request
@@ -198,6 +205,30 @@ Verilator options and run it from the repository root, for example::
       $(cat tb/channel/files.f)
     build/tb_channel/obj/Vbtc_channel_tb +verilator+seed+1 +test=flips
 
+Mutants
+~~~~~~~
+
+The sign-off mutant check catches all 30 mutants that it draws over all
+modules and 18 of the 20 in control logic. The two survivors cannot change
+an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no input shows it
+   * - ``c_reserve`` of the lookup pipeline also loaded while the read
+       stage stalls
+     - The respond stage reads the flag only with ``p_valid``, which is
+       set exactly one cycle after a read, and the flag then holds that
+       read's value.
+   * - ``r_follower`` kept after the word becomes a member of a new line
+       entry
+     - The flag acts only through a second conversion, which needs another
+       allocation for the same line at respond. None can come while the
+       line's entry exists, because every word to that line in between is
+       a member of it.
+
 Limits of the bench
 ~~~~~~~~~~~~~~~~~~~
 
@@ -206,7 +237,10 @@ specification does not say what happens to cached lines when the base
 changes. When a reset meets a rate change, the bench takes the rate in force
 as unknown until the next set-rate command is answered, because the
 specification does not say whether the partition asks for the reduced rate
-again after the reset. The bias bit of a flip's answer is not checked, because
+again after the reset. Clock periods that meet ``ch_rst_n``, or that start
+within 20 ns of its release, are left out of the 2.5 ns rule, because the
+reset may return the switch to full rate at any point of a change. The bias
+bit of a flip's answer is not checked, because
 the specification gives it no meaning for flips. Gate-level runs were not
 made, because no netlist was available.
 
@@ -245,8 +279,11 @@ Each lane has a driver that offers a request in a cycle with a set
 probability and holds it until it is taken, and a response side that raises
 ``rsp_ready`` with its own probability or holds it low. Pages are drawn from
 a working set of lines in each channel, with a chosen share of lines that are
-new, of one hot page, of unsupported opcodes and of sequence mismatches. The
-channel of a request either rotates per lane or is drawn uniformly. A host
+new, of one hot page, of unsupported opcodes and of sequence mismatches. A
+share of requests can also go to runs of fresh lines, up to four at a time
+in each channel and 10 to 40 requests long, so that later requests to a line
+meet its line entry at every point of its life. The channel of a request
+either rotates per lane or is drawn uniformly. A host
 lane numbers its tags in order. A device lane puts its own count of accepted
 requests in ``tag[7:0]`` unless a mismatch is injected. When ``core_rst_n``
 is asserted, every driver withdraws its request and offers a new one during
@@ -254,7 +291,8 @@ the reset, so that a request is waiting in the first cycle after release.
 
 Flips are written to ``FLIP_CMD`` by the test or by a background stream, and
 rate changes through ``RATE``. The register agent drives the port 1 ns after
-a ``reg_clk`` edge. A drive at the edge itself, from a task, can reach the
+a ``reg_clk`` edge. It raises ``reg_req`` a cycle after it sets the access,
+except in the registers run, where both change in one cycle. A drive at the edge itself, from a task, can reach the
 DUT's flops in the same time step under the simulator's timing scheduler.
 
 Reference model
@@ -324,14 +362,18 @@ Checks
      - No high or low phase is under 468.75 ps. Outside a rate change and
        ``ch_rst_n`` every period is exactly that of the rate in
        ``memK_rate_ack``, and after a change the clock settles within 80 ns.
+       The period in which the clock stops for a change lasts at least
+       2.5 ns, as under the partition bench.
    * - ``ch_rst_n``
      - Every fill whose data had not all arrived and every write-back with
        no ``wdone``, issued since the last ``core_rst_n``, is issued again,
        write-backs first. A flip is not done while its ``wdone`` is held.
    * - register port
      - ``reg_ack`` rises only with ``reg_req`` high and falls only after
-       ``reg_req`` falls. ``reg_rdata`` and ``reg_error`` are held while
-       ``reg_ack`` is high. ``reg_ack`` is 0 while ``reg_rst_n`` is low.
+       ``reg_req`` falls. ``reg_rdata`` and ``reg_error`` change only in the
+       cycle in which ``reg_ack`` rises, or during ``reg_rst_n``, so they
+       keep the last answer while ``reg_ack`` is low. ``reg_ack`` is 0 while
+       ``reg_rst_n`` is low.
    * - registers
      - Reset values, read and write behaviour and ``reg_error`` as in the
        register map. During ``core_rst_n`` every register but ``ID`` and
@@ -363,75 +405,78 @@ command's options.
      - warm-up of 128 lines per channel, then 2000-cycle windows at full rate
        with rotating and with uniformly random channels, and at reduced
        rate, then every counter
-     - 11.7 us
-     - 0.7 s
+     - 11.8 us
+     - 1.0 s
    * - ``+test=rate``
      - each channel to reduced rate and back under sustained lookups with
        misses and flips, a request taken back while the port drains slow
        fills, twelve quick switches of random channels, and every
        channel at once
-     - 15.4 us
-     - 1.0 s
+     - 15.5 us
+     - 1.4 s
    * - ``+test=backpressure``
      - each response lane stalled until it holds 32 or 256 requests while the
        other lanes go on, a miss flood on each channel against slow
-       fills, then random ``rsp_ready`` on every lane with the sequence
-       numbers wrapping
-     - 11.7 us
-     - 0.8 s
+       fills, 16 rounds of runs to fresh lines on one channel at a time and
+       16 rounds of lines thrashing a few sets, each round drained, then
+       random ``rsp_ready`` on every lane with the sequence numbers wrapping
+     - 25.6 us
+     - 2.7 s
    * - ``+test=errors``
      - sequence mismatches and unsupported opcodes on every lane, both on one
        request, ``ERROR`` cleared bit by bit, writes to ``SEQ_ERRORS``
-     - 13.1 us
-     - 0.7 s
+     - 13.2 us
+     - 0.8 s
    * - ``+test=flips``
      - eight flips of one page under lookups from every lane, two flips back to
        back, a flip to the bias in force, flips behind a slow ``wdone``,
        flips to lines that are not cached, and the flip queue full with
        a ``RATE`` write behind it
-     - 19.6 us
+     - 19.5 us
      - 1.1 s
    * - ``+test=registers``
      - reset values, every register read and written, ``reg_error`` for
        read-only and unused addresses, new table bases under traffic,
        and a 600 ns ``core_rst_n`` with register accesses and requests
-       offered
-     - 28.2 us
+       offered, every access raising ``reg_req`` in the cycle that sets its
+       address and data
+     - 25.5 us
      - 1.6 s
    * - ``+test=reset_core``
      - ``core_rst_n`` in traffic with flips in flight, at each of 28 cycles of
        a lookup's round trip, and at 24 points of a register access that
        writes ``CH_BASE0`` or reads a counter
-     - 18.1 us
-     - 1.0 s
+     - 18.2 us
+     - 1.4 s
    * - ``+test=reset_channel``
      - ``ch_rst_n`` of each channel in traffic, at each of 12 cycles after a
        fill command and after a write-back command, with ``wdone`` held,
        and at 8 points of a rate change
-     - 13.9 us
-     - 0.9 s
+     - 13.7 us
+     - 0.8 s
    * - ``+test=reset_reg``
      - ``reg_rst_n`` in traffic, and at each 5 ns of a ``FLIP_CMD`` write and
        of a ``SCRATCH`` write, with an access in the first cycle after
        each
      - 12.3 us
-     - 0.8 s
+     - 1.1 s
    * - ``+test=reset_all``
      - ``core_rst_n``, ``ch_rst_n``, ``reg_rst_n``, ``core_rst_n`` with
        ``ch_rst_n``, and every reset together, each at its minimum
-       length from random traffic
-     - 17.0 us
-     - 0.9 s
+       length from random traffic, the last three while a write-back awaits
+       its ``wdone``
+     - 23.1 us
+     - 1.4 s
    * - ``+test=random +seed=1``
      - sixteen rounds of random traffic, flips, rate requests and lane stalls
-     - 12.6 us
-     - 0.7 s
+     - 13.4 us
+     - 0.8 s
    * - ``+test=random +seed=2``
      - the same with another seed
-     - 13.1 us
+     - 12.5 us
      - 0.7 s
 
-Together the runs take about 187 us of simulated time and 11 to 13 s to run,
+Together the runs take about 204 us of simulated time and 12 to 15 s to run,
 depending on the load of the machine. Every run drives each clock at its
 period and checks every ``memK_clk`` phase.
 
@@ -467,6 +512,50 @@ flip or command in the window.
 The random-channel figure has moved between the values shown as the RTL
 changed, and it has no goal of its own.
 
+Mutants
+~~~~~~~
+
+The sign-off mutant check catches 26 of the 30 mutants that it draws over
+all modules and 16 of the 20 in control logic. The register checks above,
+the clock stop rule, the registers run and the fresh-line rounds of the
+backpressure run were written for mutants that earlier runs missed. The
+remaining survivors are listed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run shows it
+   * - check bit over ``valid`` and ``tag[6:4]`` of the way that a line
+       entry invalidates, with a tag bit stuck
+     - The bit belongs to a way whose valid bit is 0. The tag compare and
+       the victim choice read a way's check bits only when its valid bit
+       is 1, and the fill that follows writes the way with fresh ones.
+   * - ``rate_target`` of the transfer engine loaded in every idle cycle
+     - It is read only while the engine drains for a change, and it is
+       loaded with the requested rate on every entry to that state.
+   * - bit 20 of the channel 0 lookup counter stuck at 0
+     - It needs more than 2\ :sup:`20` lookups on one channel, about 1 ms
+       of traffic.
+   * - reset state of the register file that skips the wait for a low
+       request
+     - At the minimum ``core_rst_n`` of 32 ns the register port withdraws
+       its request within 30 ns (two ``reg_clk`` synchroniser stages and
+       one more edge), so the core side sees it low before the register
+       file leaves reset two ``core_clk`` cycles after the release.
+   * - a flip's line entry freed at any flip's release, or one cycle after
+       it is taken (two mutants)
+     - The entry lives only while issue and way choice are stopped for the
+       flip, and one flip holds the flip unit at a time. An early release
+       changes only the entry index and the victim way that later misses
+       are given, and either choice is legal.
+   * - every command answer at respond held for its turn
+     - The held answer is issued again with the same result bits and in the
+       same order among commands, so only its latency changes.
+   * - flip number of the command source reset to 32
+     - The number travels only in the handle of flip words, which the
+       partition echoes and the response router drops.
+
 Reading of the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -488,6 +577,16 @@ following reading.
 * The bench asserts ``ch_rst_n`` during a rate change only after
   ``memK_rate`` has moved, and writes ``RATE`` again afterwards, because the
   rate that ``RATE`` reports after a channel reset is not specified.
+* The requester may set ``reg_write``, ``reg_addr`` and ``reg_wdata`` and
+  raise ``reg_req`` in one ``reg_clk`` cycle, because every input of the
+  port is sampled on the clock edge.
+* ``reg_rdata`` and ``reg_error`` are taken to change only as ``reg_ack``
+  rises. The specification makes them valid only while ``reg_ack`` is high,
+  and the bench asks for the stronger rule because a value that moves
+  without an answer can reach a requester that samples early.
+* A change of rate stops ``memK_clk`` for a few cycles of the slower source.
+  The bench reads this as a stopped period of at least two ``memK_lo_clk``
+  periods (2.5 ns).
 * ``RATE`` shows only the last report of each channel. A request that is
   taken back before it is reported leaves set-rate commands that ``RATE``
   cannot show, so the bench then allows either rate on that channel for 1 us
@@ -496,10 +595,10 @@ following reading.
 Limits of the bench
 ~~~~~~~~~~~~~~~~~~~
 
-A reset that takes ``core_rst_n`` and ``ch_rst_n`` together is placed where
-no write-back awaits its ``wdone``. The controller model expects such a
-write-back to be issued again, which the specification does not ask for once
-``core_rst_n`` has cleared the line entries. Errors that the controller models
+A reset that takes ``core_rst_n`` and ``ch_rst_n`` together is placed while a
+write-back awaits its ``wdone``. Such a write-back is not expected again,
+because the specification does not ask for it once ``core_rst_n`` has cleared
+the line entries. Errors that the controller models
 report before the first reset release are printed but not counted, because
 the clock switch may glitch before its reset has acted. A lookup that races a
 ``FLIP_CMD`` write answered with ``reg_error`` may return the refused bias

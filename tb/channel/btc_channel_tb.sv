@@ -130,6 +130,7 @@ module btc_channel_tb;
   mem_ctrl_model #(.NAME("mem")) u_mem (
     .mem_clk             (mem_clk),
     .rst_n               (ch_rst_n),
+    .core_rst_n          (core_rst_n),
     .cmd_valid           (mem_cmd_valid),
     .cmd_ready           (mem_cmd_ready),
     .cmd_write           (mem_cmd_write),
@@ -520,7 +521,6 @@ module btc_channel_tb;
       send_queue.delete();
     end
     if (channel) begin
-      u_mem.write_first_check = !core;
       ch_rst_n = 1'b0;
     end
     resets_in_phase++;
@@ -958,6 +958,7 @@ module btc_channel_tb;
 
     $display("rate switch: %0d changes, mem_clk phases %0d, shortest high %0.4f ns, shortest low %0.4f ns, %0d hits during a change",
              u_mem.rate_changes, u_mem.phases, u_mem.min_high_ns, u_mem.min_low_ns, hits_during_rate_change);
+    $display("rate switch: %0d clock stops, shortest stopped period %0.4f ns", u_mem.stops, u_mem.min_stop_ns);
     $display("FIGURE min_mem_clk_phase_ps %0.2f", 1000.0 * (u_mem.min_high_ns < u_mem.min_low_ns ?
                                                              u_mem.min_high_ns : u_mem.min_low_ns));
     if (u_mem.rate_changes < 3) begin

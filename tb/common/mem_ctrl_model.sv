@@ -3,11 +3,15 @@
 
 module mem_ctrl_model #(
   parameter string NAME         = "mem",
-  parameter real   MIN_PHASE_NS = 0.46875
+  parameter real   MIN_PHASE_NS = 0.46875,
+  parameter real   HI_PERIOD_NS = 0.9375,
+  parameter real   LO_PERIOD_NS = 1.25
 ) (
-  // Connect rst_n to the channel reset, which the controller shares with the partition
+  // Connect rst_n to the channel reset, which the controller shares with the partition. core_rst_n
+  // only tells the model when the partition's core side was reset as well.
   input  logic         mem_clk,
   input  logic         rst_n,
+  input  logic         core_rst_n,
 
   input  logic         cmd_valid,
   output logic         cmd_ready,
@@ -89,8 +93,7 @@ module mem_ctrl_model #(
   logic [255:0]  wdata_last;
 
   // State for the bench to read. errors counts every broken port rule, each also printed as an ERROR
-  // line. Clear write_first_check before a reset that also clears the partition's core side, because the
-  // write-back that was lost then has no owner left to repeat it.
+  // line.
   int            fills_taken;
   int            fills_done;
   int            fills_lost;
@@ -100,20 +103,25 @@ module mem_ctrl_model #(
   int            beats_sent;
   int            rate_changes;
   int            resets_seen;
-  bit            write_first_check;
   logic          lost_write_valid;
   line_address_t lost_write_address;
   logic          first_command_due;
   realtime       line_filled_at[line_address_t];
   realtime       line_requested_at[line_address_t];
 
-  // Phases of the forwarded clock
+  // Phases of the forwarded clock, judged only once the first reset has released the clock switch
   realtime       last_clock_edge;
   logic          last_clock_level;
   realtime       min_high_ns;
   realtime       min_low_ns;
   int            phases;
   int            clock_edges;
+  bit            released;
+  realtime       released_at;
+  realtime       last_rise;
+  realtime       reset_end;
+  realtime       min_stop_ns;
+  int            stops;
 
   task automatic fail(string message);
     errors++;
@@ -204,7 +212,6 @@ module mem_ctrl_model #(
     beats_sent = 0;
     rate_changes = 0;
     resets_seen = 0;
-    write_first_check = 1'b1;
     lost_write_valid = 1'b0;
     first_command_due = 1'b0;
     phases = 0;
@@ -213,6 +220,12 @@ module mem_ctrl_model #(
     min_low_ns = 1.0e9;
     last_clock_edge = 0.0;
     last_clock_level = 1'bx;
+    released = 1'b0;
+    released_at = 0.0;
+    last_rise = 0.0;
+    reset_end = 0.0;
+    min_stop_ns = 1.0e9;
+    stops = 0;
     fill_in_progress = -1;
     retrain_left = 0;
     quiesce_left = 0;
@@ -235,9 +248,19 @@ module mem_ctrl_model #(
     rate_ack = 1'b0;
   end
 
+  // Note the end of each channel reset
+  always @(posedge rst_n) begin
+    reset_end = $realtime;
+    if (!released) begin
+      released = 1'b1;
+      released_at = $realtime;
+    end
+  end
+
   // Measure every high and low phase of the forwarded clock
   always @(mem_clk) begin
-    if (mem_clk !== 1'bx && last_clock_level !== 1'bx && mem_clk != last_clock_level && clock_edges > 0) begin
+    if (released && last_clock_edge >= released_at && mem_clk !== 1'bx && last_clock_level !== 1'bx &&
+        mem_clk != last_clock_level && clock_edges > 0) begin
       realtime phase;
       phase = $realtime - last_clock_edge;
       phases++;
@@ -259,11 +282,31 @@ module mem_ctrl_model #(
     end
   end
 
-  // Lose everything in flight when the shared reset is asserted
+  // Check that a change of rate stops the clock for a few cycles of the slower source. A period that is
+  // neither rate's must span two of them. Periods that meet a channel reset are left out, because the
+  // reset may move the switch back to full rate at any point of a change.
+  always @(posedge mem_clk) begin
+    realtime period;
+    period = $realtime - last_rise;
+    if (released && rst_n === 1'b1 && last_rise > reset_end + 20.0) begin
+      if ((period < HI_PERIOD_NS - 1.0e-6 || period > HI_PERIOD_NS + 1.0e-6) &&
+          (period < LO_PERIOD_NS - 1.0e-6 || period > LO_PERIOD_NS + 1.0e-6)) begin
+        stops++;
+        if (period < min_stop_ns) min_stop_ns = period;
+        if (period < 2.0 * LO_PERIOD_NS - 1.0e-6) begin
+          fail($sformatf("mem_clk stopped for a period of only %0.4f ns at a change of rate", period));
+        end
+      end
+    end
+    last_rise = $realtime;
+  end
+
+  // Lose everything in flight when the shared reset is asserted. A write-back lost while the core side
+  // is also reset has no line entry left to repeat it, so it is then not expected first.
   task automatic enter_reset();
     resets_seen++;
     in_reset = 1'b1;
-    lost_write_valid = writes.size() != 0;
+    lost_write_valid = writes.size() != 0 && core_rst_n === 1'b1;
     first_command_due = 1'b1;
     foreach (writes[index]) begin
       lost_write_address = writes[index].address;
@@ -286,6 +329,13 @@ module mem_ctrl_model #(
     cycles_in_reset = 0;
     last_rate = 1'b0;
   endtask
+
+  // Drop the repeat check when the core side is reset before the first command
+  always @(negedge core_rst_n) begin
+    if (first_command_due) begin
+      lost_write_valid = 1'b0;
+    end
+  end
 
   always @(posedge mem_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -375,10 +425,10 @@ module mem_ctrl_model #(
     // Check that a write-back lost to the reset is repeated ahead of every fill
     if (cmd_taken && first_command_due) begin
       first_command_due = 1'b0;
-      if (lost_write_valid && write_first_check && !cmd_write) begin
+      if (lost_write_valid && !cmd_write) begin
         fail($sformatf("first command after reset is a fill of %07h, not the lost write-back of %07h", cmd_addr,
                        lost_write_address));
-      end else if (lost_write_valid && write_first_check && cmd_addr !== lost_write_address) begin
+      end else if (lost_write_valid && cmd_addr !== lost_write_address) begin
         fail($sformatf("first command after reset writes %07h, not the lost write-back of %07h", cmd_addr,
                        lost_write_address));
       end

@@ -214,6 +214,7 @@ module btc_top_tb;
     ) u_memory (
       .mem_clk             (mem_clk[k]),
       .rst_n               (ch_rst_n[k]),
+      .core_rst_n          (core_rst_n),
       .cmd_valid           (cmd_valid[k]),
       .cmd_ready           (cmd_ready[k]),
       .cmd_write           (cmd_write[k]),
@@ -284,6 +285,10 @@ module btc_top_tb;
   int        mismatch_pct = 0;
   int        hot_pct = 0;
   bit [23:0] hot_page = 0;
+  int        burst_pct = 0;
+  int        burst_runs = 1;
+  bit [12:0] burst_line [4][4];
+  int        burst_left [4][4] = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}, '{0, 0, 0, 0}, '{0, 0, 0, 0}};
   bit [12:0] pool [4][$];
   bit [23:0] directed [4][$];
 
@@ -356,7 +361,15 @@ module btc_top_tb;
         ch = random_channel ? 2'(random_word()) : 2'(rotation[lane] + lane);
         rotation[lane]++;
       end while (!channel_mask[ch]);
-      if (pool[ch].size() == 0 || (new_line_pct != 0 && random_chance(new_line_pct))) begin
+      if (burst_pct != 0 && random_chance(burst_pct)) begin
+        int run = random_range(0, burst_runs - 1);
+        if (burst_left[ch][run] == 0) begin
+          burst_line[ch][run] = 13'(random_word());
+          burst_left[ch][run] = random_range(10, 40);
+        end
+        line = burst_line[ch][run];
+        burst_left[ch][run]--;
+      end else if (pool[ch].size() == 0 || (new_line_pct != 0 && random_chance(new_line_pct))) begin
         line = 13'(random_word());
       end else begin
         line = pool[ch][random_range(0, pool[ch].size() - 1)];
@@ -536,6 +549,7 @@ module btc_top_tb;
 
   bit reg_busy = 0;
   bit reg_skip_setup = 0;
+  bit reg_same_cycle = 0;
   int reg_accesses = 0;
 
   // Run one four-phase access, which a reg_rst_n drops
@@ -559,8 +573,12 @@ module btc_top_tb;
     reg_write = write;
     reg_addr = address;
     reg_wdata = data;
-    @(posedge reg_clk);
-    #1;
+
+    // Raise the request with the word, or a cycle after it
+    if (!reg_same_cycle) begin
+      @(posedge reg_clk);
+      #1;
+    end
     reg_req = 1;
     do begin
       @(posedge reg_clk);
@@ -618,9 +636,11 @@ module btc_top_tb;
     if (!error) fail($sformatf("%s of 0x%03h answered without reg_error", write ? "write" : "read", address));
   endtask
 
-  // Check the register port handshake at every reg_clk edge
+  // Check the register port handshake at every reg_clk edge. reg_rdata and reg_error may change only
+  // as reg_ack rises, so they keep the last answer while reg_ack is low.
   bit        ack_seen = 0;
   bit        request_seen = 0;
+  bit        port_running = 0;
   bit [32:0] ack_value = 0;
 
   always @(posedge reg_clk) begin
@@ -630,11 +650,15 @@ module btc_top_tb;
         if ($isunknown(reg_ack)) fail("reg_ack unknown");
         if (reg_ack === 1'b1 && !ack_seen && !request_seen) fail("reg_ack rose without reg_req");
         if (reg_ack === 1'b1 && ack_seen && {reg_error, reg_rdata} !== ack_value) fail("reg_rdata or reg_error changed while reg_ack high");
+        if (reg_ack !== 1'b1 && port_running && {reg_error, reg_rdata} !== ack_value) begin
+          fail($sformatf("reg_rdata or reg_error changed while reg_ack low (reg_error %b, reg_rdata 0x%08h)", reg_error, reg_rdata));
+        end
         if (reg_ack === 1'b0 && ack_seen && request_seen) fail("reg_ack fell while reg_req high");
         if (reg_ack === 1'b1 && !ack_seen && $isunknown({reg_error, reg_rdata})) fail("reg_rdata or reg_error unknown at reg_ack");
       end
     end
     ack_seen = reg_rst_n === 1'b1 && reg_ack === 1'b1;
+    port_running = reg_rst_n === 1'b1;
     ack_value = {reg_error, reg_rdata};
     request_seen = reg_req;
   end
@@ -879,6 +903,7 @@ module btc_top_tb;
     bad_opcode_pct = 0;
     mismatch_pct = 0;
     hot_pct = 0;
+    burst_pct = 0;
   endtask
 
   // Pick each channel's working set: distinct sets, a few distinct tags in each
@@ -1113,6 +1138,31 @@ module btc_top_tb;
     drain("miss flood");
     make_pools(32, 2);
 
+    // Send runs of requests to fresh lines at uneven gaps, so that a request meets its line's entry
+    // in the cycle that the entry's last parked request leaves
+    note("PHASE runs of requests to fresh lines from every lane");
+    traffic_defaults();
+    offer_pct = '{70, 60, 80, 50};
+    for (int round = 0; round < 16; round++) begin
+      channel_mask = 4'(1 << (round % 4));
+      burst_pct = round < 8 ? 100 : 80;
+      burst_runs = 3 + round / 8;
+      start_traffic();
+      run_cycles(250);
+      drain($sformatf("fresh line runs, round %0d", round), 5000);
+    end
+
+    // Keep more lines in a few sets than the ways hold, so that misses and line entries follow each other
+    note("PHASE lines thrashing in a few sets of each channel");
+    traffic_defaults();
+    random_channel = 1;
+    for (int round = 0; round < 16; round++) begin
+      make_pools(2 + round % 4, 3 + round % 2);
+      start_traffic();
+      run_cycles(150);
+      drain($sformatf("thrashing sets, round %0d", round), 5000);
+    end
+
     note("PHASE random ready on every lane, sequence numbers wrapping");
     traffic_defaults();
     ready_pct = '{60, 40, 50, 30};
@@ -1280,7 +1330,10 @@ module btc_top_tb;
     bit [11:0] unused_addresses [] = '{12'h008, 12'h00c, 12'h024, 12'h028, 12'h02c, 12'h038, 12'h03c, 12'h048,
                                        12'h050, 12'h0fc, 12'h118, 12'h11c, 12'h138, 12'h178, 12'h180, 12'h1fc,
                                        12'h210, 12'h21c, 12'h230, 12'h300, 12'h800, 12'hffc};
-    note("PHASE reset values");
+
+    // Raise reg_req in the cycle that sets the word throughout this test
+    reg_same_cycle = 1;
+    note("PHASE reset values, every access raising reg_req with its word");
     reg_expect(ADDRESS_ID, ID_VALUE, "ID");
     reg_expect(ADDRESS_SCRATCH, 0, "SCRATCH");
     for (int k = 0; k < 4; k++) reg_expect(ADDRESS_CH_BASE + 12'(4 * k), 0, "CH_BASE");
@@ -1387,6 +1440,7 @@ module btc_top_tb;
     for (int k = 0; k < 4; k++) reg_expect(ADDRESS_CH_BASE + 12'(4 * k), 0, "CH_BASE after core_rst_n");
     reg_expect(ADDRESS_FLIP_STATUS, 0, "FLIP_STATUS after core_rst_n");
     check_counters("after core_rst_n");
+    reg_same_cycle = 0;
   endtask
 
   // Stop the flip stream and let its last register access finish
@@ -1709,13 +1763,11 @@ module btc_top_tb;
       flips_in_flight();
       run_cycles(random_range(0, 20));
 
-      // Place a reset that takes core_rst_n and ch_rst_n together where no write-back awaits
-      // its wdone. The controller model expects such a write-back to be issued again, which
-      // the specification does not ask for once core_rst_n has cleared the line entries.
+      // Place a reset that takes core_rst_n and ch_rst_n together while a write-back awaits its wdone
       if (scenario >= 3) begin
         realtime start = $realtime;
         while ($realtime - start < 2000 && (writes_in_flight[0] + writes_in_flight[1] + writes_in_flight[2]
-                                           + writes_in_flight[3]) != 0) begin
+                                           + writes_in_flight[3]) == 0) begin
           @(posedge core_clk);
         end
       end
