@@ -12,8 +12,11 @@ export THREADS
 
 STAGE = $(FLOW_DIR)/stage.sh
 
-.PHONY: all synth floorplan place abstract equivalence check-floorplan ci test
+.PHONY: all synth floorplan place abstract equivalence check-floorplan ci test readme-picture
 .DEFAULT_GOAL := all
+
+# Protocol models, outside CI (they need the rumur package)
+include model/model.mk
 all: top-place
 
 # The tests that CI runs
@@ -21,6 +24,12 @@ test:
 	@$(ROOT)/checks/run_tests
 
 ci: test
+
+# Small picture of the placed top for the README
+readme-picture: top-place
+	@mkdir -p $(ROOT)/doc/images
+	@$(MAKE) --no-print-directory LEVEL=btc_top IMAGE_STAGE=place IMAGE_RESOLUTION=0.5 \
+	  IMAGE_FILE=$(ROOT)/doc/images/btc_top_place.png level-picture
 
 synth: channel-synth top-synth
 floorplan: channel-floorplan top-floorplan
@@ -93,7 +102,7 @@ level-image: level-place
 
 # Picture of any saved stage, outside the stamps
 level-picture:
-	@IMAGE_STAGE=$(IMAGE_STAGE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/image.tcl
+	@IMAGE_STAGE=$(IMAGE_STAGE) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) IMAGE_FILE=$(IMAGE_FILE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/image.tcl
 
 # One session for each corner, so that no view takes another corner's delays
 level-abstract: level-place

@@ -14,9 +14,11 @@ foreach master $::env(PARTITION_MASTERS) {
 read_def $results/$stage.def
 
 # Draw the layout
-file delete $results/$stage.png
-save_image -resolution 0.1 $results/$stage.png
-if {![file exists $results/$stage.png]} {
+set picture [expr {[info exists ::env(IMAGE_FILE)] && $::env(IMAGE_FILE) ne "" ? $::env(IMAGE_FILE) : "$results/$stage.png"}]
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] && $::env(IMAGE_RESOLUTION) ne "" ? $::env(IMAGE_RESOLUTION) : 0.1}]
+file delete $picture
+save_image -resolution $resolution $picture
+if {![file exists $picture]} {
   error "no picture was written"
 }
-puts "Wrote $results/$stage.png"
+puts "Wrote $picture"

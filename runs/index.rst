@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. The figures are the
+flow's own at the slow corner (SS) with 5% OCV, the 10% SRAM derate and the
+setup uncertainty, unless the row names a sign-off run. Records of the runs
+are in the files beside this one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (cells)
+     - Record
+   * - first placement
+     - ``64be504``
+     - partition
+     - place
+     - +37.0 ps
+     - 0
+     - not judged
+     - n/a
+     - n/a
+     - 6,362 um2, 52.3%
+     - Trial synthesis and the parked-lookup count
+   * - first placement
+     - ``64be504``
+     - top
+     - place
+     - -249.4 ps
+     - -51.7 ns
+     - not judged
+     - n/a
+     - n/a
+     - 85% density
+     - Top placement closure
+   * - placement closure
+     - ``8c04aa6``
+     - top
+     - place
+     - +71.2 ps
+     - 0
+     - -7.8 ps (ideal clocks)
+     - 0 at trial global route
+     - n/a
+     - 57% in top bins
+     - Top placement closure
+   * - first route
+     - ``5632983``
+     - partition
+     - final, GDS
+     - +0.5 ps
+     - 0
+     - +11.0 ps (FF)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 6,802 um2, 56%
+     - Partition clock tree and routing
+   * - landing
+     - ``ce1b2c5``
+     - top
+     - place
+     - +31.7 ps
+     - 0
+     - not judged
+     - n/a
+     - n/a
+     - 81% core, partitions included
+     - Top placement closure
