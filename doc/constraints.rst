@@ -138,7 +138,11 @@ At the top the partitions are hard macros timed by their Liberty views, so
 shift) to ``mem_clk``. The top reads one view per corner for all three modes,
 so the view must hold the arcs of every mode. You write it from
 ``views.sdc``, which creates the four pin clocks and no channel clock and
-holds neither switch gate closed. All three sources then reach the channel
+holds neither switch gate closed. For now the flow writes the views from
+``flow.sdc``, because with views from ``views.sdc`` the top's placement timed
+the memory-port and scan-out paths against the wrong clocks. The views move to
+``views.sdc`` once the top's mode constraints read it. With ``views.sdc`` all
+three sources reach the channel
 registers, and every memory pin has its checks and output arcs against
 ``mem_hi_clk``, ``mem_lo_clk`` and ``scan_clk``. Each top mode switches off
 the arcs from the sources that it leaves idle (see Exceptions). The file
@@ -303,8 +307,9 @@ Exceptions
 
 Every exception has a comment right above it with its reason. Crossings and
 asynchronous inputs keep a bound, which ``set_max_delay -ignore_clock_latency``
-sets for setup together with ``set_false_path -hold``. No clock groups and no
-false paths between whole clocks are used.
+sets for setup together with ``set_false_path -hold``. No clock groups are
+used. The only false paths between whole clocks are the hold checks between
+``core_clk`` and ``ch_clk`` in the partition's functional modes.
 
 .. list-table:: Partition
    :header-rows: 1
@@ -334,6 +339,11 @@ false paths between whole clocks are used.
      - from ``scan_in``, to ``scan_out``, functional modes only
      - 1000
      - the chains carry nothing outside shift
+   * - ``set_max_delay``, ``set_false_path -hold``
+     - between ``core_clk`` and ``ch_clk``, both ways, functional modes only
+     - 800
+     - the two clocks are asynchronous, and the chain links between them
+       carry data only in shift
 
 .. list-table:: Top
    :header-rows: 1
@@ -398,6 +408,24 @@ Some paths that these exceptions cover lie inside one clock. In
 changes only while the switch changes source, or while ``scan_en`` holds every
 flop on its scan input, so the path is never taken as a synchronous one.
 
+At the top, the hold false paths to the ``D`` pins of synchroniser first
+stages and to the registers that take the held register-port words are set in
+``sdc/btc_top/common.sdc``, which every mode sources, so they also apply in
+``scan_shift``. In shift ``scan_en`` is 1 and every scan flop captures its
+scan input, so no value on ``D`` reaches a register in that mode. The reset
+synchronisers, which stay off the chains, sample a constant 1. The hold check
+at ``D`` is therefore not a path in shift, while the shift paths into the scan
+inputs keep their own hold checks.
+
+In the partition's functional modes every path between ``core_clk`` and
+``ch_clk`` is bounded at 800 ps in both directions, and its hold check is
+dropped. Apart from the synchroniser inputs, the only such paths are chain
+links that pass from one clock tree to the other through a lockup latch. They
+carry data only in ``scan_shift``, where both ends run on ``scan_clk`` and the
+shift mode times them. Timed as functional paths on the routed partition, they
+were the only slack failures (Partition clock tree and routing, in the run
+records).
+
 Implementation flow
 -------------------
 
@@ -443,7 +471,10 @@ has a reason and matches a path.
        bits
 
 Slack, clock trees, parasitics and the power sources of the top were not
-judged, since no routed layout exists yet.
+judged, since the top has no routed layout yet. On the first routed partition
+slack failed only on the chain links between ``core_clk`` and ``ch_clk``,
+which the functional modes now bound as a crossing. Sign-off has not been run
+on the partition since that change.
 
 OpenSTA's ``check_setup`` reports the forwarded clock pins ``mem_clk`` and
 ``memK_clk`` as unconstrained endpoints, because they are the sources of

@@ -3,8 +3,9 @@ Design review
 
 The design was reviewed twice by working concrete cases through it and
 recomputing its budgets. Each row below is a fault that a case showed, with
-the change that followed or the reason for none. The covering runs are listed
-as planned, and the Verification document records which of them have run.
+the change that followed or the reason for none. The covering runs are named
+as in the Verification document, where you will find what each run drives and
+checks. A check that has not run yet is marked planned.
 
 First review
 ------------
@@ -26,7 +27,8 @@ First review
      - The ways are interleaved across both line SRAMs by word parity. Each
        beat writes one word into each SRAM in the same cycle, so a line
        takes two write cycles and one beat register is enough.
-     - * partition bench, run fills at full port rate
+     - * partition bench, ``misses`` (fills back to back at full port
+         rate)
        * Murphi pipeline model
    * - 2
      - Read data had no identifier, so a controller that returned line Y
@@ -34,7 +36,7 @@ First review
      - high
      - A 3-bit fill identifier is carried on ``mem_cmd_id`` and
        ``mem_rdata_id``, and fills may return in any order.
-     - * partition bench, run fills with reordered returns
+     - * partition bench, ``misses`` (fills out of order and interleaved)
        * Murphi message model
    * - 3
      - A flip waiting at issue for an uncached line held the whole channel
@@ -43,8 +45,8 @@ First review
      - high
      - Flips park on their line's entry as lookups do, and only requests to
        that line wait.
-     - * partition bench, run flips
-       * top bench, run flips
+     - * partition bench, ``flips`` (flips to lines that are not cached)
+       * top bench, ``flips``
    * - 4
      - A fill to the same set could evict a line that a flip was modifying
        or reading for write-back. Wrong bits were written to memory and the
@@ -54,7 +56,7 @@ First review
        by a live entry. A flip's entry keeps its way until the write-back
        register is loaded.
      - * Murphi pipeline model
-       * partition bench, run flips with two fills to one set
+       * partition bench, ``flips`` (a flip and two fills to one set)
    * - 5
      - A flip checked only fill entries and the pipeline stages. A lookup
        still parked after its entry was freed replayed after the flip and
@@ -63,7 +65,8 @@ First review
      - A line entry stays live until its last parked request has left
        compare, and every request to a live line parks on it in order.
      - * Murphi pipeline model
-       * partition bench, run flips behind parked lookups to one page
+       * partition bench, ``flips`` (a flip behind lookups parked on one
+         page)
    * - 6
      - ``core_rst_n`` in mid-traffic left half-sent write-backs and late read
        beats at the controller, which then corrupted the next transfer.
@@ -71,8 +74,8 @@ First review
      - A per-channel ``ch_rst_n``, shared with the controller, resets the
        transfer engine. ``core_rst_n`` leaves the engine running, so it
        finishes a started write and drops stale read data by identifier.
-     - * partition bench, run reset
-       * top bench, run reset
+     - * partition bench, ``core_reset``, ``reset_sweep``
+       * top bench, ``reset_core``
    * - 7
      - Resetting the clock switch's enables with ``core_rst_n`` cut a
        ``ch_clk`` phase short and changed the controller's rate without a
@@ -81,14 +84,17 @@ First review
      - The switch resets only with ``ch_rst_n``, through synchronisers in
        its source domains, and returns to full rate by its glitch-free
        sequence.
-     - partition bench, run reset with every phase measured at ``mem_clk``
+     - * partition bench, ``reset_sweep`` (each reset during a rate
+         change), with every ``mem_clk`` phase measured in every run
+       * top bench, ``reset_channel``
    * - 8
      - The six-cycle hit bound cannot hold while fill writes, replays or
        flips take the SRAMs.
      - medium
      - The bound is stated with none of these pending, and the stall that
        each adds is stated.
-     - partition bench, assertion in run hits
+     - * partition bench, ``hits`` (rate only)
+       * a check of the six-cycle bound, planned
    * - 9
      - The switch's enable flops and the ``mem_hi`` and ``mem_lo`` reset
        synchronisers run on the PLL clocks. They could neither shift on
@@ -96,30 +102,31 @@ First review
      - medium
      - They stay off the chains and are listed in the Design plan. The
        ``scan_shift`` constraints define ``mem_hi`` and ``mem_lo``.
-     - * scan shift simulation of every chain
-       * sign-off ``constrained`` in ``scan_shift``
+     - * sign-off ``constrained`` in ``scan_shift``, early check on the
+         placed layouts
+       * scan shift simulation of every chain, planned
    * - 10
      - Every full-rate ``ch_clk`` phase is 468.75 ps, under a literal bound
        of 469 ps.
      - medium
      - The bound is half the ``mem_hi`` period (469 ps rounded) and is
        measured with ``mem_hi`` at exactly 937.5 ps.
-     - * partition bench, run rate
-       * top bench, run rate
+     - * partition bench, ``rate``
+       * top bench, ``rate``
    * - 11
      - Lanes served only from the heads of their queues saturate near
        2.6 G/s on uniformly random channels.
      - medium
      - Each ingress queue is split into four 32-entry regions by channel,
        and the router matches lanes to partitions each cycle.
-     - top bench, run workload with rotating and random channels
+     - top bench, ``workload`` (rotating and random channels)
    * - 12
      - A top grid of north-south M7 straps fed at single bump points drops
        far more than its 2.0% share.
      - high
      - The top is fed at every crossing of its M7 straps with the chip's M8
        straps, at the pitch given in the Integration notes.
-     - sign-off ``ir`` at both levels
+     - sign-off ``ir`` at both levels, planned
    * - 13
      - The throughput figures hold only for traffic that hits. A lane that
        steps one granule per request misses every time.
@@ -127,7 +134,7 @@ First review
      - The measurement window keeps each channel's pages in its 128 cached
        lines with no flips, and full rate is stated to hold to about 2%
        new-line misses.
-     - top bench, run workload, which prints its miss rate
+     - top bench, ``workload``, which prints its miss rate
    * - 14
      - Setting ``PARKED_LOOKUPS`` only to reach a cell count could leave it
        too small for the miss rate.
@@ -135,7 +142,7 @@ First review
      - The legal range of 16 to 48, chosen by cell count, stands. The Design
        plan derives a functional minimum of 6, which every legal value
        meets.
-     - partition bench, run miss flood
+     - partition bench, ``flood``
    * - 15
      - Two-port Liberty was to be generated from single-port views, with the
        wrong pins and one clock, although the kit ships Liberty for both
@@ -143,14 +150,14 @@ First review
      - medium
      - The kit's fakeregfile LEF and Liberty are used, and only the
        simulation models are written.
-     - sign-off ``macros`` at both levels
+     - sign-off ``macros`` at both levels, planned
    * - 16
      - With every parked slot in use, a lookup that missed at compare had
        nowhere to park, and replays could not get past it.
      - medium
      - A new lookup issues only with a parked slot reserved for it.
      - * Murphi pipeline model
-       * partition bench, run miss flood
+       * partition bench, ``flood``
    * - \-
      - On a device lane the response's tag low byte is the lane's sequence
        number, not the requester's.
@@ -158,7 +165,7 @@ First review
      - Not changed. The 46-bit channel word cannot carry the page, the whole
        tag and a reorder slot. A mismatch is answered in order with status 2
        and sets a sticky error bit and a counter.
-     - top bench, run device lanes
+     - top bench, ``errors``
 
 Second review
 -------------
@@ -180,7 +187,8 @@ Second review
      - A write-complete pulse, ``memK_wdone``, was added. The partition
        holds the line and withholds the done report until the pulse, and
        after ``ch_rst_n`` it issues write-backs again before fills.
-     - * partition bench, run reset between write data and ``wdone``
+     - * partition bench, ``ch_reset``
+       * top bench, ``reset_channel``
        * Murphi message model
    * - 18
      - Asynchronous resets cleared part of the ``ch_clk`` domain while the
@@ -190,8 +198,8 @@ Second review
      - Where a reset clears only part of the ``ch_clk`` domain, its
        assertion is synchronised as well and applied as a timed synchronous
        reset. The interface between the two parts is blocked meanwhile.
-     - * partition bench, run reset with assertion in each cycle of a transfer
-       * sign-off ``crossings``
+     - * partition bench, ``reset_sweep``
+       * sign-off ``crossings``, on the placed layouts
    * - 19
      - One stalled host response lane blocked every lane through the shared
        output FIFO. A requester that stalled one lane while it waited for a
@@ -201,8 +209,8 @@ Second review
      - Responses are queued by lane behind each output FIFO. A host lookup
        is accepted only with response space reserved at the top (at most 32
        outstanding per host lane), as reorder slots do for device lanes.
-     - * top bench, run back-pressure
-       * top bench, run workload
+     - * top bench, ``backpressure``
+       * top bench, ``workload``
    * - 20
      - The rate switch changed the controller's clock without its
        agreement.
@@ -210,6 +218,47 @@ Second review
      - ``memK_rate`` is a request and ``memK_rate_ack`` its acknowledge. The
        clock switches only after the acknowledge, and commands resume while
        the controller holds its ready signals low until retraining ends.
-     - * partition bench, run rate
-       * top bench, run rate
+     - * partition bench, ``rate``
+       * top bench, ``rate``
        * Murphi message model
+
+Protocol model findings
+-----------------------
+
+The Murphi models found two more hazards after the reviews. The Protocol
+models document gives each one as a scenario that you can replay at the
+partition ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 21
+     - A line could be evicted once its flip had loaded the write-back
+       register. A refill that reached the controller ahead of the
+       write-back read the old bits, and a later lookup returned the old
+       bias.
+     - high
+     - A write-back command always goes ahead of any fill command, at all
+       times and not only after ``ch_rst_n`` (Partition, Memory port).
+     - * Murphi message and pipeline models
+       * partition bench, ``flips`` (a line evicted and filled again while
+         its write-back waits for ``wdone``)
+   * - 22
+     - After ``core_rst_n`` the transfer engine completes a write-back that
+       it holds. A lookup taken before that write's ``wdone`` could see the
+       bit of a flip that was never reported done, and a ``ch_rst_n`` that
+       then dropped the write returned the page to its old bias.
+     - high
+     - After the tag clear, issue and the input FIFO stay held until the
+       carried write-back has its ``mem_wdone`` or ``ch_rst_n`` has cleared
+       the engine (Partition, Resets).
+     - * Murphi message model
+       * partition bench, ``core_reset`` (reset during a write-back)
+       * a bench check that ``req_ready`` stays low while ``wdone`` is
+         held, planned

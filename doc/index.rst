@@ -31,3 +31,5 @@ notes.
      - the faults found in the design and their fixes
    * - `Integration notes <integration.rst>`_
      - connecting, clocking, resetting and feeding the block in a chip
+   * - `Runs <../runs/index.rst>`_
+     - the flow runs behind the measured figures, with their records

@@ -304,11 +304,13 @@ replay and flip adds, and the reset behaviour.
 Floorplan
 ---------
 
-The strip is about 590 x 118 um at the trial size. The four partitions, each
-about 126 x 104 um, abut the south edge in channel order. A plain channel of
-about 8 um (at most 12 um) separates channels 0 and 1, and another separates
-channels 2 and 3. The top owns a spine of about 70 um between channels 1 and
-2 and a band about 14 um tall along the whole north edge.
+The strip is 599.184 x 118.8 um at the trial size. The four partitions, each
+119.232 x 104.22 um, abut the south edge in channel order. A plain channel of
+10.8 um (at most 12 um) separates channels 0 and 1, and another separates
+channels 2 and 3. The top owns a spine of 99.792 um between channels 1 and 2
+and a band of 52 rows (14.04 um) along the whole north edge. The spine was
+planned at 70 um and was widened to close the top's placement timing, as the
+run record Top placement closure describes.
 
 The partitions route on M1 to M6. The top may cross them only on M7, which
 runs north-south, so every east-west top net runs in the band on M2, M4 and
@@ -316,9 +318,10 @@ M6.
 
 .. note::
 
-   The outline is fixed at RTL freeze from the synthesised area at 52%
-   partition utilisation. RTL freeze has not been declared, so every outline
-   figure here is a trial size.
+   The outline is fixed at RTL freeze. Until then the partition's width
+   follows its synthesised area, so that the placed partition lands at 52%
+   utilisation. RTL freeze has not been declared, so every outline figure
+   here is a trial size.
 
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~
@@ -403,9 +406,11 @@ Budgets
      - Figure
      - Basis
    * - cells
-     - about 24,000 per partition and 15,000 at the top, 111,000 in all
-     - ``PARKED_LOOKUPS`` is set after the first synthesis to the legal value
-       that comes nearest 24,000
+     - about 16,100 per partition and 28,700 at the top after synthesis,
+       93,100 in all, against estimates of 24,000 and 15,000
+     - ``PARKED_LOOKUPS`` is 48, the largest legal value, which comes
+       nearest the partition's estimate. The top's host response queues and
+       event counters take about 12,000 cells.
    * - macros
      - 5 per partition and 6 at the top, 26 in all
      - 2 FIFOs, 1 tag store and 2 line SRAMs per partition
@@ -538,7 +543,8 @@ derivation takes these assumptions:
 The functional minimum is then ``1 x 3 + 1 x 0.02 x 120 = 5.4``, so 6
 slots. The smallest legal value, 16, holds a 2% miss rate up to a fill
 latency of about 650 cycles (610 ns), so every legal value meets the minimum,
-and the value is chosen by cell count. The 8 line entries hold new-line
+and the value is chosen by cell count. Every legal value synthesises to fewer
+cells than the estimate, so 48 is used. The 8 line entries hold new-line
 misses for the same time and cover 2% up to a fill latency of 400 cycles.
 
 A burst of misses to one new line can park far more lookups than any legal
@@ -585,34 +591,44 @@ A partition holds 3075.0 um² of macros and the top 1685.4 um².
 Partition area
 ~~~~~~~~~~~~~~
 
-The trial die is 126.144 x 104.220 um (2336 sites by 386 rows) and the core
-lies two rows inside it, 125.064 x 103.140 um or 12,899 um². At 52%,
-6707.5 um² holds macros, taps and cells. The macros take 3075.0 um², and taps
-every 25 um on about 380 rows take about 80 um², which leaves 3554 um² for
-24,000 cells, 0.148 um² per cell on average. A scan flop (``SDFHx1``) is
-0.365 um² and a simple gate about 0.085 um², so the trial outline holds
-24,000 cells if no more than about 23% of them are flops (about 5,400). The
-first synthesis checks this, and the outline follows its area at RTL freeze.
+The core is 382 rows (103.140 um) tall, which holds a line SRAM of 84 um with
+rows above and below it, and it lies two rows inside the die on every side.
+The die is therefore 386 rows (104.220 um) tall, and only its width follows
+the design.
+
+With ``PARKED_LOOKUPS`` at 48, synthesis gives 16,100 cells of 2721.0 um²
+(0.169 um² per cell on average). With the macros that makes 5796.0 um². Taps,
+endcaps, scan flops and repair add about 9% once placed, which gives
+6317.7 um². At 52% this needs 12,149 um² of core, 117.79 um wide. The margins
+add 1.08 um, and the width is rounded up to the 0.432 um grid of whole sites
+and M5 pitches, so the trial die is 119.232 x 104.220 um (2208 sites by 386
+rows). The core is 118.152 x 103.140 um or 12,186 um², which the estimate
+fills to 51.8%. The first placement filled it to 52.3% (6,362 um²).
 
 Strip
 ~~~~~
 
-Four partitions take 4 x 126.144 = 504.6 um of the width. With the 70 um spine
-the two channels share 15.4 um, 7.7 um each, within the 12 um limit. The band
-is 118 - 104.2 = 13.8 um tall. The strip is then 590 x 118 um, a ratio of
-5.0. The top owns 17,033 um² of it. Its 15,000 cells at 0.148 um² and its six
-SRAMs take 3907 um², 54% of the spine if they all stood there, and the top's
-cells may also use the band over the spine.
+Four partitions take 4 x 119.232 = 476.928 um of the width. The two plain
+channels add 21.6 um, the spine 99.792 um and the margins 0.432 um at each
+end, so the strip is 599.184 um wide. Its height is the partition's
+104.22 um, the band's 14.04 um and a margin of two rows (0.54 um) along the
+north edge, 118.8 um in all, a ratio of 5.04. Every width is a multiple of
+0.432 um, so each partition copy keeps its pins on M5 tracks.
+
+The top owns 21,478 um² of the strip. Its 28,700 cells take about 5,700 um²
+once placed, and with its six SRAMs 7,385 um², 34% of that area. Most of
+this logic belongs near the lane pins, and the Top document (Floorplan)
+derives the spine width that holds it.
 
 Pin counts
 ~~~~~~~~~~
 
 At a pin pitch of 0.192 um (four M5 tracks), the partition's 558 memory pins
-take 107.1 um of its 126 um south edge, and its 106 core-side pins take
-20.4 um of the north edge. The top's 289 lane pins take 55.5 um of the 70 um
-spine. The 106 west pins fit in the band's 13.8 um on M4 (287 tracks) and M6
-(215 tracks) at every other track with room for about 250. More scan chains
-need a taller band at the west end.
+take 107.1 um of its 119.2 um south edge, and its 106 core-side pins take
+20.4 um of the north edge. The top's 289 lane pins take 55.5 um of the
+99.8 um spine. The 106 west pins fit in the band's 14.04 um on M4 (292
+tracks) and M6 (219 tracks) at every other track, with room for about 255.
+More scan chains need a taller band at the west end.
 
 Band routing
 ~~~~~~~~~~~~
@@ -620,7 +636,7 @@ Band routing
 The busiest cut of the band is just west of the spine. It carries the 96
 request and response nets of each of channels 0 and 1, about 100 nets from the
 west pins to the register port and the resets and scan nets of channels 2 and
-3, about 300 nets in all. M4 and M6 give about 500 tracks across the band
+3, about 300 nets in all. M4 and M6 give about 510 tracks across the band
 before the grid's M6 straps, and M2 adds short-range capacity, so the cut is
 at about 60 to 70% of M4 and M6.
 
@@ -639,6 +655,6 @@ Power feed
 A north-south M7 strap that carries a uniform load and is fed at one end
 drops in proportion to ``L^2 / 2``, where ``L`` is its length. Fed at
 crossings a pitch ``s`` apart, it drops in proportion to ``s^2 / 8``. For the
-118 um strip and M8 straps every 20 um the ratio is
-``(118^2 / 2) / (20^2 / 8)``, about 140. This is why the top is fed at every
+118.8 um strip and M8 straps every 20 um the ratio is
+``(118.8^2 / 2) / (20^2 / 8)``, about 140. This is why the top is fed at every
 crossing and not at single points.

@@ -262,7 +262,7 @@ when it is absent), every ``memK_hi_clk`` at exactly 0.9375 ns, every
 a time precision of 1 fs, so a phase of ``memK_hi_clk`` is exactly 468.75 ps.
 The four channels' clock sources run in step with each other but not with
 ``core_clk``. This keeps the number of simulated time points low, which
-matters on a design of about 111,000 cells.
+matters on the whole design.
 
 A run prints a line for each phase, then a summary of the requests and
 responses of each lane, the responses of each status, and the fills,
