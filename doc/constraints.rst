@@ -26,7 +26,7 @@ ASAP7 libraries.
 
 Each mode file defines its clocks, uncertainty and case analysis, and then
 sources the shared files for derates, drive, load and the exceptions. Port
-delays come last, because the sign-off helper ``at_mean_arrival`` reads the
+delays come last, because the sign-off procedure ``at_mean_arrival`` reads the
 clocks, the case analysis and the loads. Before the clock tree is built it
 returns the clock alone, and afterwards it adds the register nearest the
 mean clock arrival as the reference pin.
