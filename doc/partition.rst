@@ -410,7 +410,7 @@ their test enable on ``scan_en``.
 Sizing ``PARKED_LOOKUPS``
 -------------------------
 
-``PARKED_LOOKUPS`` sets the number of parked slots (16 to 48, default 32).
+``PARKED_LOOKUPS`` sets the number of parked slots (16 to 48, default 48, the value the flow uses).
 Nothing else in the design depends on its value. Every new lookup holds a
 slot for its three cycles from issue to respond, and a lookup that misses
 holds it until it replays. By Little's law the slots in use are the lookup

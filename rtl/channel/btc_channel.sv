@@ -1,6 +1,6 @@
 // Channel partition
 module btc_channel #(
-  parameter int PARKED_LOOKUPS = 32
+  parameter int PARKED_LOOKUPS = 48
 ) (
   input  logic         core_clk,
   // The core reset feeds an asynchronous synchroniser on core_clk and a timed one on ch_clk
