@@ -35,7 +35,7 @@ if {$::env(PDN_TOP_LAYER) eq "M7"} {
 # macro still reach a strap.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MASTERS) \
   -halo [lrepeat 4 $::env(PDN_SRAM_HALO)]
-add_pdn_stripe -grid sram -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 \
+add_pdn_stripe -grid sram -layer M5 -width $::env(PDN_SRAM_WIDTH) -spacing 0.072 \
   -pitch $::env(PDN_SRAM_PITCH) -offset $::env(PDN_SRAM_OFFSET)
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
