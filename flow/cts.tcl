@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 load_repair_corners place
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Price clock wires on M5
 # The platform's clock estimate assumes 51 ohm/um, while the clock nets are
@@ -17,22 +18,23 @@ estimate_parasitics -placement
 # and another back to the forwarded clock port. Beside the pins, both source
 # trees and the forwarded clock stay short and the whole wire is paid once,
 # in the trunk of the ch_clk tree.
-set switch_cells {}
-foreach inst [$block getInsts] {
-  if {[string match $::env(CLOCK_SWITCH_INSTANCE).* [$inst getName]]} {
-    lappend switch_cells $inst
+if {$::env(CLOCK_SWITCH_INSTANCE) ne ""} {
+  set switch_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match $::env(CLOCK_SWITCH_INSTANCE).* [$inst getName]]} {
+      lappend switch_cells $inst
+    }
   }
+  set port_box [[$block findBTerm $::env(FORWARDED_CLOCK_PORT)] getBBox]
+  set core [$block getCoreArea]
+  set switch_x [expr {min([$port_box xMin], [$core xMax] - $::env(CLOCK_SWITCH_ROOM) * $dbu)}]
+  set switch_y [expr {[$core yMin] + $::env(CLOCK_SWITCH_ROOM) * $dbu / 2}]
+  foreach inst $switch_cells {
+    $inst setLocation [expr {int($switch_x)}] [expr {int($switch_y)}]
+  }
+  detailed_placement
+  puts "Moved [llength $switch_cells] cells of the clock switch beside its pins"
 }
-set port_box [[$block findBTerm $::env(FORWARDED_CLOCK_PORT)] getBBox]
-set core [$block getCoreArea]
-set dbu [$block getDbUnitsPerMicron]
-set switch_x [expr {min([$port_box xMin], [$core xMax] - $::env(CLOCK_SWITCH_ROOM) * $dbu)}]
-set switch_y [expr {[$core yMin] + $::env(CLOCK_SWITCH_ROOM) * $dbu / 2}]
-foreach inst $switch_cells {
-  $inst setLocation [expr {int($switch_x)}] [expr {int($switch_y)}]
-}
-detailed_placement
-puts "Moved [llength $switch_cells] cells of the clock switch beside its pins"
 
 # Put each SRAM clock pin behind a buffer of its own
 # As direct sinks the SRAMs would get a macro tree of their own, which arrives
@@ -61,31 +63,59 @@ puts "Put $sram_index SRAM clock pins behind buffers of their own"
 # Keep the forwarded clock port on the root
 # mem_clk is taken from the switch output ahead of the tree, so its port
 # leaves the net while the tree is built and rejoins the root afterwards.
-set forwarded_port [$block findBTerm $::env(FORWARDED_CLOCK_PORT)]
-set forwarded_net [$forwarded_port getNet]
-set root_driver ""
-foreach iterm [$forwarded_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set root_driver $iterm
+set forwarded_port ""
+if {$::env(FORWARDED_CLOCK_PORT) ne ""} {
+  set forwarded_port [$block findBTerm $::env(FORWARDED_CLOCK_PORT)]
+  set forwarded_net [$forwarded_port getNet]
+  set root_driver ""
+  foreach iterm [$forwarded_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set root_driver $iterm
+    }
   }
+  $forwarded_port disconnect
+  set port_net [odb::dbNet_create $block $::env(FORWARDED_CLOCK_PORT)_port]
+  $forwarded_port connect $port_net
 }
-$forwarded_port disconnect
-set port_net [odb::dbNet_create $block $::env(FORWARDED_CLOCK_PORT)_port]
-$forwarded_port connect $port_net
 
 # Build the tree
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -no_inverters \
   -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 
 # Rejoin the forwarded clock port to the switch output
-$forwarded_port disconnect
-odb::dbNet_destroy $port_net
-$forwarded_port connect [$root_driver getNet]
+if {$forwarded_port ne ""} {
+  $forwarded_port disconnect
+  odb::dbNet_destroy $port_net
+  $forwarded_port connect [$root_driver getNet]
+}
 
 # Buffer the ports
 # Every port that switches needs a buffer of its own at sign-off. The clock
 # inputs have the tree's root buffers, and mem_clk gets its buffer from the
 # root net, so the forwarded clock still leaves ahead of the tree.
+# A port wired straight to a partition pin is left alone, because the
+# partition buffers its own port. No row lies between a partition and the die
+# edge, so a buffer there would be placed in the nearest channel or the spine,
+# and its wires overflowed global routing.
+set partition_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set direct 1
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ni $::env(PARTITION_MASTERS)} {
+      set direct 0
+    }
+  }
+  if {$direct} {
+    lappend partition_nets [$net getName]
+  }
+}
+if {[llength $partition_nets] > 0} {
+  set_dont_touch [get_nets $partition_nets]
+}
 buffer_ports -inputs -outputs
 
 # Buffer the clock ports that drive a gate directly
@@ -96,6 +126,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] in $partition_nets} {
+    continue
+  }
   set unbuffered 0
   foreach iterm [$net getITerms] {
     if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -108,6 +141,10 @@ foreach bterm [$block getBTerms] {
       -buffer_name ${name}_port -net_name ${name}_buffered
     puts "Buffered clock port $name"
   }
+}
+if {[llength $partition_nets] > 0} {
+  unset_dont_touch [get_nets $partition_nets]
+  puts "Left [llength $partition_nets] ports that go straight to a partition pin unbuffered"
 }
 detailed_placement
 

@@ -28,10 +28,14 @@ def stream(design, def_file, tech_file, lefs, cells, allow_empty, out_file):
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
 
-    # Fill them from the kit's cell layouts
+    # Fill them from the kit's cell layouts and the partitions' GDS
+    # A cell that an earlier file drew is replaced, not added to, so the kit
+    # cells inside a partition's GDS are not drawn twice.
+    merge = pya.LoadLayoutOptions()
+    merge.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
     for gds in cells:
         print(f"Merging {gds}")
-        layout.read(gds)
+        layout.read(gds, merge)
 
     # Copy the design alone into the output
     result = pya.Layout()
