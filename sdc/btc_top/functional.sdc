@@ -29,3 +29,10 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*]
 set_max_delay 5000 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]
+
+# Bound every path between core_clk and reg_clk
+# The two clocks are asynchronous. Besides the register port's synchronisers and held words, bounded above, the only paths between them are chain links through lockup latches, which carry data only in shift, where both roots carry scan_clk and the shift mode times them. They are bounded like any other crossing, and their hold checks are dropped.
+set_max_delay 850 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay 850 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
