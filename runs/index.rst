@@ -75,3 +75,25 @@ are in the files beside this one.
      - n/a
      - 81% core, partitions included
      - Top placement closure
+   * - first route
+     - ``1319bf3``
+     - top
+     - final, GDS
+     - -111.7 ps
+     - -767.0 ps
+     - +11.0 ps (FF)
+     - 0
+     - 0 router
+     - 57,552 um2, 81%
+     - Top clock tree and routing
+   * - sign-off
+     - ``a588c5e``
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +3.0 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - DRC and LVS pass
+     - 3,631 um2 of cells
+     - Partition sign-off
