@@ -51,3 +51,8 @@ name = ["*"]
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# outline, fixed at RTL freeze at 52% utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 12430

@@ -106,3 +106,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_lookups_per_ns"
 min = 4.0
+
+# outline, fixed at RTL freeze: a 5:1 strip from 52% partition utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 75150
