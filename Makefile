@@ -45,6 +45,15 @@ clock-tree-check:
 clock-tree-check-bad:
 	@$(ROOT)/checks/clock_tree_check_bad --threads 1
 
+# The top's DRC markers against the outlines of the SRAMs nested in the
+# partitions, from the top's last sign-off run
+.PHONY: drc-markers-check drc-markers-check-bad
+drc-markers-check:
+	@$(ROOT)/checks/drc_markers_check
+
+drc-markers-check-bad:
+	@$(ROOT)/checks/drc_markers_check_bad
+
 # Small pictures of both routed levels for the README
 readme-picture: top-final
 	@mkdir -p $(ROOT)/doc/images
