@@ -152,3 +152,25 @@ are in the files beside this one.
      - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
      - 6,254 um2 of cells
      - First full sign-off
+   * - make signoff, clean checkout
+     - ``525aac7``
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +8.6 ps
+     - 0
+     - +5.7 ps
+     - 0
+     - DRC and LVS pass
+     - 3,641 um2 of cells, 22,365 placed
+     - Whole sign-off at the outline goals
+   * - make signoff, clean checkout
+     - ``525aac7``
+     - top
+     - sign-off, SIGNOFF OPEN (``drc`` only)
+     - +27.1 ps
+     - 0
+     - +4.2 ps
+     - 0
+     - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
+     - 6,254 um2 of cells, 40,676 placed
+     - Whole sign-off at the outline goals
