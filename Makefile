@@ -240,3 +240,14 @@ level-final: level-route
 	@grep -h -E '^final \w+:' $(RESULTS_DIR)/reports/final.rpt | sed 's/^/   /'
 
 endif
+
+# Hand-off views of both levels
+include $(FLOW_DIR)/views.mk
+
+# Read the views back and time the top on the partition's per-mode models
+.PHONY: views-check views-check-bad
+views-check:
+	@$(ROOT)/checks/views_check
+
+views-check-bad:
+	@$(ROOT)/checks/views_check_bad

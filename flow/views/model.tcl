@@ -1,0 +1,37 @@
+# Timing model of one mode at one corner
+
+source $::env(FLOW_DIR)/common.tcl
+set mode $::env(VIEWS_MODE)
+set corner $::env(VIEWS_CORNER)
+set folder $results/views
+
+# Copy the constraints without their driving cells
+# A driving cell counts its delay into every arc of the model, the clock
+# ports' into each clock-to-output and check, so the model is written from
+# copies without them. The folder is copied whole because its files source
+# each other.
+set copies $folder/stamps/model_sdc/${mode}_$corner
+file mkdir $copies
+foreach file [glob [file dirname $::env(SDC_FILE)]/*.sdc] {
+  set source [open $file]
+  set text [string map {"\\\n" " "} [read $source]]
+  close $source
+  set copy [open $copies/[file tail $file] w]
+  puts $copy [regsub -all -line {^\s*set_driving_cell\M.*$} $text ""]
+  close $copy
+}
+
+# Read the routed level at this corner alone
+read_libraries $corner
+read_db $results/final.odb
+source $::env(SET_RC_TCL)
+set_extraction_rules_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+set ::clock_tree_built 1
+read_sdc $copies/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Write the model
+set name $::env(DESIGN)_${mode}_$corner
+write_timing_model -library_name $name -cell_name $::env(DESIGN) $folder/$name.lib
+puts "Wrote the $mode model of $::env(DESIGN) at $corner"
