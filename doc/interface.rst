@@ -416,8 +416,10 @@ The partition changes rate only with the controller's agreement:
    and ``wdata_ready`` low until its retraining is complete.
 
 Lookups are accepted throughout and hits are answered; misses wait for the
-end of the change. After ``ch_rst_n`` both ``rate`` and the clock are at
-full rate, and the controller, which shares the reset, is at full rate too.
+end of the change. A set-base or a second set-rate that reaches the channel
+during the change waits for its end, and so do the requests behind it. After
+``ch_rst_n`` both ``rate`` and the clock are at full rate, and the controller,
+which shares the reset, is at full rate too.
 
 Channel request and response words
 ----------------------------------
@@ -452,6 +454,9 @@ The top sends one 46-bit word for each lookup or command to a partition.
 Command codes (``command`` 1): 0 flip (``page`` names the page, ``flag`` the
 new bias), 1 set rate (``page[0]`` is the rate), 2 set table base
 (``page[14:0]`` is ``base[27:13]``). Other codes are ignored and answered.
+A set table base is taken only when every earlier command has been answered,
+and words behind it wait at the head of the input crossing FIFO meanwhile. At
+most four commands are open in a partition. A fifth waits in the same way.
 
 The partition answers every word, lookups in any order and commands in order
 with each other, with one 46-bit word:
@@ -526,7 +531,8 @@ return 0.
      - ``CH_BASE``\ K
      - RW
      - 0
-     - [14:0] ``base[27:13]`` of channel K; a write sends a set-base command
+     - [14:0] ``base[27:13]`` of channel K. A write sends a set-base command
+       (see Moving a table). A read returns the last value written
    * - 0x020
      - ``RATE``
      - RW
@@ -589,6 +595,76 @@ queued. The flip enters its channel when the command source sends it, and
 done without a write-back. Flips from the register port enter their channels
 in the order written.
 
+Writes of ``FLIP_CMD``, ``CH_BASE``\ K and ``RATE`` send their commands in the
+order written, with two exceptions. A second write of ``CH_BASE``\ K, or a
+second write of ``RATE`` that changes the bit of a channel again, replaces the
+command of the first write if that command has not yet been sent. One command
+is then sent, with the last value, at the place of the last write. A set-base
+and a set-rate of one channel that are written with no flip between them may be
+sent in either order, which gives the same results. ``CH_BASE`` and ``RATE``
+writes are never refused, also while the flip queue is full.
+
+A write of ``ERROR`` clears the bits written with 1, but a bit whose event is
+seen in the same ``core_clk`` cycle stays set. A read of a counter returns its
+value in one ``core_clk`` cycle of the access.
+
+Moving a table
+--------------
+
+A channel uses its table base for the address of every fill and write-back.
+The normal use is to write ``CH_BASE``\ K once after ``core_rst_n``, before the
+first request to channel K, because the base resets to 0. This section
+describes a later write, which moves the table of a running channel.
+
+The set-base command enters the channel after every flip written before the
+``CH_BASE`` write and before every flip written after it. Its place among the
+lookups is chosen by the top and is free, as for a flip. The channel takes the
+command only once every earlier command has finished (a flip at its ``wdone``,
+a set-rate at the end of its rate change), and requests behind the command wait
+until then. Every flip that entered before the command has therefore been
+written back into the old table. Every fill or write-back that the channel
+issues after the command uses the new base.
+
+The command does not invalidate the cache. A lookup takes its bit from the
+cached copy of its line, or else from the fill that its line entry issues, and
+that fill reads the table whose base is in force when the fill is issued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Table that it reads
+   * - lookup that entered before the command, line cached
+     - old table
+   * - lookup that entered before the command, line not held
+     - old or new table, as its fill is issued before or after the command
+   * - lookup that entered after the command, line cached before it
+     - old table, until the line is evicted
+   * - lookup parked on a fill issued before the command
+     - old table
+   * - lookup that entered after the command, line not held
+     - new table
+   * - flip that entered after the command
+     - the held copy of its line, or a fill of the new table. The flip decides
+       whether a write-back is needed from that copy, and writes the whole
+       line to the new table.
+
+A lookup therefore returns the bias in force at its place in the channel's
+request order only where both tables hold the same bits. You must move a table
+as follows:
+
+#. Copy the old table to the new address, with every flip that you have
+   written to channel K applied, including flips not yet counted done.
+#. Write ``CH_BASE``\ K, with no flip to channel K written since the copy.
+#. Keep the old table in place and unchanged until the next ``core_rst_n``.
+   A fill issued before the command can still read it later, and the
+   partition gives no sign of when the last one has returned.
+
+Flips written after the ``CH_BASE`` write then change only the new table. If
+the tables differ, a lookup of a page whose bits differ may return either
+table's bit until the next ``core_rst_n``, and a flip after the command may
+copy old bits of its line into the new table.
+
 Requests that meet
 ------------------
 
@@ -606,6 +682,34 @@ Requests that meet
      - the lookup returns its page's bias, unchanged by the flip
    * - two flips of one page
      - applied in register order; the last one written stands
+   * - lookup and set-base of one channel
+     - as in Moving a table. Which enters first is free
+   * - flip and set-base of one channel
+     - a flip written before the ``CH_BASE`` write is done in the old table
+       before the command is taken, and one written after it changes the new
+       table
+   * - two ``CH_BASE`` writes to one channel
+     - the last value stands, and an earlier one may never be sent
+   * - set-base behind an open command, or set-rate behind an open set-rate
+     - it waits, with every request behind it, until the older command is
+       answered. No result changes
+   * - fifth open command in a channel
+     - it waits, and every request behind it waits, until the oldest command
+       is answered
+   * - flip write-back and rate change in one channel
+     - a write-back whose command was sent has its data taken before the
+       clock is switched, and one not yet sent is sent after the change. The
+       flip is done at its ``wdone`` in either case, and the commands are
+       answered in the order that they entered
+   * - ``RATE`` written again before the change is reported
+     - the last value written stands, and ``RATE`` [7:4] reaches it. A rate
+       written in between may run or be skipped
+   * - ``ERROR`` cleared as its event comes
+     - the bit stays set
+   * - host tag used again while a request with it is outstanding
+     - every request is answered with that tag, in any order. The answer does
+       not show which request it belongs to, so keep tags unique where you
+       need to tell them apart
    * - flip and a fill or eviction in one set
      - no effect on results; a way held by a line entry is never evicted
    * - replay and new lookup

@@ -232,17 +232,23 @@ an output.
 Limits of the bench
 ~~~~~~~~~~~~~~~~~~~
 
-The bench sets the table base only once, after the first reset, because the
-specification does not say what happens to cached lines when the base
-changes. When a reset meets a rate change, the bench takes the rate in force
-as unknown until the next set-rate command is answered, because the
-specification does not say whether the partition asks for the reduced rate
-again after the reset. Clock periods that meet ``ch_rst_n``, or that start
-within 20 ns of its release, are left out of the 2.5 ns rule, because the
-reset may return the switch to full rate at any point of a change. The bias
-bit of a flip's answer is not checked, because
-the specification gives it no meaning for flips. Gate-level runs were not
-made, because no netlist was available.
+The bench moves a table under traffic only as Moving a table in the Interface
+specification allows, with the new table a copy of the old one and every flip
+that has entered applied to the copy. While such a move is in flight it
+accepts fills and write-backs on the old and the new base, and it takes a hit
+or a fill bit as justified by a fetch of the line on any base used since the
+last ``core_rst_n``. The run ``+test=base_invalidate``, which is not in the
+run list, moves to tables that differ and expects what a user would (lookups
+and flips after the set-base work on the new table). It fails on the frozen
+RTL, which keeps the old table's lines in its cache. When a reset meets a rate
+change, the bench takes the rate in force as unknown until the next set-rate
+command is answered, because the specification does not say whether the
+partition asks for the reduced rate again after the reset. Clock periods that
+meet ``ch_rst_n``, or that start within 20 ns of its release, are left out of
+the 2.5 ns rule, because the reset may return the switch to full rate at any
+point of a change. The bias bit of a flip's answer is not checked, because the
+specification gives it no meaning for flips. Gate-level runs were not made,
+because no netlist was available.
 
 Top bench
 ---------
@@ -632,8 +638,18 @@ following reading.
   ``ERROR``.
 * The channel lookup counter counts every lane request that the channel
   answers, whatever its status. Hits and misses count only status 0.
-* The bench changes a table base only while the lanes are idle, because the
-  specification does not say what happens to cached lines at a base change.
+* The bench moves a table under traffic only with the new table a copy of
+  the old one, with every flip written so far applied, as Moving a table
+  requires. Until the lanes have drained after such a move it accepts fills
+  and write-backs on every base written since, because a fill issued before
+  the set-base may reach the port after one issued behind it.
+* A host answer whose tag stands for several outstanding requests is paired
+  with the first of them whose status, opcode and bias window it fits. Tags
+  are reused only on one channel at a time, so that the channel counters stay
+  exact.
+* A write of ``ERROR`` under traffic is checked only through the bits that
+  events after the write must set again, because an event in the cycle of
+  the write cannot be placed from the ports.
 * A flip is taken as done only when ``FLIP_STATUS`` shows every written
   flip done, because the done count does not say which channel finished.
 * The bench asserts ``ch_rst_n`` during a rate change only after
@@ -665,7 +681,10 @@ report before the first reset release are printed but not counted, because
 the clock switch may glitch before its reset has acted. A lookup that races a
 ``FLIP_CMD`` write answered with ``reg_error`` may return the refused bias
 unnoticed. The miss bit is checked only where a hit is impossible, since the
-bench does not model replacement. Scan is held off in every run.
+bench does not model replacement. Scan is held off in every run. The run
+``+test=base_invalidate``, which is not in the run list, moves every table to
+one that differs and then expects lookups and flips to use the new table. It
+fails on the frozen RTL, as under the partition bench.
 
 Running a test
 ~~~~~~~~~~~~~~

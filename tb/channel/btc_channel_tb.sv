@@ -125,6 +125,7 @@ module btc_channel_tb;
   int          wdone_latency_max;
   int          retrain_cycles;
   logic [14:0] expected_base;
+  logic        model_base_check;
   int          memory_errors;
 
   mem_ctrl_model #(.NAME("mem")) u_mem (
@@ -155,12 +156,47 @@ module btc_channel_tb;
     .wdone_latency_min   (wdone_latency_min),
     .wdone_latency_max   (wdone_latency_max),
     .retrain_cycles      (retrain_cycles),
-    .check_base          (1'b1),
+    .check_base          (model_base_check),
     .expected_base       (expected_base),
     .errors              (memory_errors)
   );
 
   channel_reference reference = new("channel");
+
+  // Table bases. While a move is in flight the bench checks addresses itself.
+  logic [14:0] allowed_bases[$];
+  int          base_moves;
+  int          moves_with_fills;
+  int          moves_with_flips;
+
+  always @(negedge mem_clk) begin
+    bit    found;
+    string what;
+    if (!model_base_check && ch_rst_n && mem_cmd_valid === 1'b1 && mem_cmd_ready === 1'b1) begin
+      found = 0;
+      foreach (allowed_bases[index]) begin
+        if (allowed_bases[index] == mem_cmd_addr[27:13]) found = 1;
+      end
+      what = "fill";
+      if (mem_cmd_write) what = "write-back";
+      if (!found) begin
+        fail($sformatf("%s address %07h has base %04h, which no set-base in flight allows", what, mem_cmd_addr,
+                       mem_cmd_addr[27:13]));
+      end
+    end
+  end
+
+  // The cache keeps its lines across a set-base, so a hit or a fill may come from any base since core_rst_n
+  function automatic bit line_fetched_since(logic [12:0] line, realtime since);
+    line_address_t address;
+    address = line_address(reference.base, line);
+    if (u_mem.line_requested_at.exists(address) && u_mem.line_requested_at[address] >= since) return 1;
+    foreach (reference.earlier_bases[index]) begin
+      address = line_address(reference.earlier_bases[index], line);
+      if (u_mem.line_requested_at.exists(address) && u_mem.line_requested_at[address] >= since) return 1;
+    end
+    return 0;
+  endfunction
 
   // Bench state
   channel_word_t send_queue[$];
@@ -343,8 +379,7 @@ module btc_channel_tb;
           if (mem_rate !== mem_rate_ack) begin
             hits_during_rate_change++;
           end
-          if (!u_mem.line_requested_at.exists(matched.address) ||
-              u_mem.line_requested_at[matched.address] < core_release_time) begin
+          if (!line_fetched_since(page_line(matched.request[21:0]), core_release_time)) begin
             fail($sformatf("hit on line %07h, which was not filled since core_rst_n: %s", matched.address,
                            describe_word(word)));
           end
@@ -375,8 +410,7 @@ module btc_channel_tb;
 
     if (fill) begin
       fill_bits++;
-      if (!u_mem.line_requested_at.exists(matched.address) ||
-          u_mem.line_requested_at[matched.address] < matched.entered_at) begin
+      if (!line_fetched_since(page_line(matched.request[21:0]), matched.entered_at)) begin
         fail($sformatf("fill bit set but no fill of line %07h was issued for it: %s", matched.address,
                        describe_word(word)));
       end
@@ -433,6 +467,12 @@ module btc_channel_tb;
     if (reference.outstanding() != 0 || !u_mem.idle()) begin
       fail($sformatf("%s: traffic after the drain", phase));
     end
+
+    // Hold every later command to the base in force
+    if (!model_base_check) begin
+      model_base_check = 1'b1;
+      allowed_bases.delete();
+    end
     if (reference.uncertain.size() != 0) begin
       reference.resync(u_mem.store);
     end
@@ -469,8 +509,9 @@ module btc_channel_tb;
                        u_mem.writes_taken - phase_writes, writeback_bits - phase_writeback_bits));
       end
     end
-    $display("[%0.3f ns] phase %s done: %0d words answered, %0d hits, %0d misses, %0d fills, %0d write-backs",
-             $realtime, phase, words_answered, hits, misses, u_mem.fills_taken, u_mem.writes_taken);
+    $display("[%0.3f ns] phase %s done: %0d words answered, %0d hits, %0d misses, %0d fills, %0d write-backs, %0d errors",
+             $realtime, phase, words_answered, hits, misses, u_mem.fills_taken, u_mem.writes_taken,
+             errors + reference.errors + memory_errors);
   endtask
 
   // Memory behaviour presets
@@ -519,6 +560,9 @@ module btc_channel_tb;
       core_rst_n = 1'b0;
       void'(reference.flush());
       send_queue.delete();
+      allowed_bases.delete();
+      expected_base = 15'd0;
+      model_base_check = 1'b1;
     end
     if (channel) begin
       ch_rst_n = 1'b0;
@@ -956,6 +1000,30 @@ module btc_channel_tb;
     end
     phase_end("set-rate commands back to back");
 
+    // A flip's write-back meeting a rate change, in both orders, with the wdone late
+    memory_normal();
+    wdone_latency_min = 30;
+    wdone_latency_max = 90;
+    wdata_ready_percent = 50;
+    pick_lines(lines, 40);
+    phase_begin("flip write-backs meeting a rate change");
+    for (int round = 0; round < 4; round++) begin
+      logic [21:0] page;
+      logic        bias;
+      page = {lines[round], 9'(round * 21 + 5)};
+      send_lookup(page);
+      drain("warm line");
+      bias = reference.get_bias(page);
+      send_flip(page, !bias);
+      send_set_rate(1'b1);
+      random_lookups(30, lines);
+      send_set_rate(1'b0);
+      send_flip(page, bias);
+      send_lookup(page);
+      random_lookups(30, lines);
+    end
+    phase_end("flip write-backs meeting a rate change");
+
     $display("rate switch: %0d changes, mem_clk phases %0d, shortest high %0.4f ns, shortest low %0.4f ns, %0d hits during a change",
              u_mem.rate_changes, u_mem.phases, u_mem.min_high_ns, u_mem.min_low_ns, hits_during_rate_change);
     $display("rate switch: %0d clock stops, shortest stopped period %0.4f ns", u_mem.stops, u_mem.min_stop_ns);
@@ -1231,6 +1299,154 @@ module btc_channel_tb;
     wait_core(800);
     rsp_ready_percent = 50;
     phase_end("response back-pressure");
+
+    test_moves();
+  endtask
+
+  // Table moves
+  function automatic logic [14:0] fresh_base();
+    logic [14:0] base;
+    bit          used;
+    do begin
+      base = 15'($urandom);
+      used = base == reference.base || base == expected_base || base == 15'd0;
+      foreach (reference.earlier_bases[index]) begin
+        if (reference.earlier_bases[index] == base) used = 1;
+      end
+    end while (used);
+    return base;
+  endfunction
+
+  // Send a set-base, normally once every word ahead of it has entered and the table has been copied
+  task automatic move_table(logic [14:0] to, bit copy = 1, bit wait_ahead = 1);
+    int flips_open;
+    if (wait_ahead) begin
+      wait_sent();
+    end
+    if (copy) begin
+      reference.copy_table(reference.base, to, u_mem.store);
+    end
+    flips_open = 0;
+    foreach (reference.commands[index]) begin
+      if (reference.commands[index].kind == KIND_FLIP) flips_open++;
+    end
+    if (u_mem.fills_outstanding() != 0) moves_with_fills++;
+    if (flips_open != 0) moves_with_flips++;
+    $display("[%0.3f ns] set-base %04h to %04h with %0d fills outstanding and %0d flips in flight", $realtime,
+             expected_base, to, u_mem.fills_outstanding(), flips_open);
+    if (model_base_check) begin
+      allowed_bases.delete();
+      allowed_bases.push_back(expected_base);
+    end
+    model_base_check = 1'b0;
+    allowed_bases.push_back(to);
+    expected_base = to;
+    base_moves++;
+    send_queue.push_back(set_base_word(to));
+  endtask
+
+  task automatic test_moves();
+    logic [12:0] lines[$];
+    logic [21:0] page;
+    logic        bias;
+    int          fills_before;
+    int          flips_before;
+
+    // With fills outstanding, and twice back to back
+    phase_begin("table moves with fills outstanding");
+    memory_normal();
+    fill_latency_min = 80;
+    fill_latency_max = 160;
+    pick_lines(lines, 80);
+    fills_before = moves_with_fills;
+    for (int round = 0; round < 4; round++) begin
+      random_mix(120, lines, 6, 2, 0);
+      move_table(fresh_base());
+    end
+    random_mix(60, lines, 6, 0, 0);
+    move_table(fresh_base());
+    move_table(fresh_base());
+    random_mix(200, lines, 6, 0, 0);
+    phase_end("table moves with fills outstanding");
+    if (moves_with_fills - fills_before < 3) begin
+      fail($sformatf("only %0d table moves met an outstanding fill", moves_with_fills - fills_before));
+    end
+
+    // With a flip waiting for its wdone, and flips to the same line after the move
+    phase_begin("table moves with a flip in progress");
+    memory_normal();
+    wdone_latency_min = 80;
+    wdone_latency_max = 120;
+    flips_before = moves_with_flips;
+    for (int round = 0; round < 4; round++) begin
+      page = {lines[round], 9'(round * 37)};
+      send_lookup(page);
+      drain("warm line");
+      bias = reference.get_bias(page);
+      send_flip(page, !bias);
+      random_lookups(20, lines);
+      move_table(fresh_base());
+      repeat (4) send_lookup(page);
+      send_lookup({lines[round], 9'(round * 37 + 1)});
+      send_flip({lines[round], 9'(round * 37 + 1)}, 1'($urandom));
+      send_flip(page, bias);
+      send_lookup(page);
+      random_lookups(20, lines);
+    end
+    phase_end("table moves with a flip in progress");
+    if (moves_with_flips - flips_before < 4) begin
+      fail($sformatf("only %0d table moves met a flip in progress", moves_with_flips - flips_before));
+    end
+
+    // Behind a set-rate, so that the set-base waits for the change
+    phase_begin("table move behind a rate change");
+    memory_normal();
+    random_lookups(100, lines);
+    send_set_rate(1'b1);
+    move_table(fresh_base());
+    random_mix(150, lines, 5, 0, 0);
+    send_set_rate(1'b0);
+    random_lookups(50, lines);
+    phase_end("table move behind a rate change");
+  endtask
+
+  // The outcome that users expect, which the partition does not give: once a set-base has entered,
+  // lookups and flips work on the new table even where the old one differs and its lines are cached
+  task automatic test_base_invalidate();
+    logic [12:0] lines[$];
+    logic [14:0] old_base;
+    memory_normal();
+    two_lines_per_set(lines);
+
+    phase_begin("flips after a set-base to a table that differs");
+    foreach (lines[index]) begin
+      send_lookup(random_page_of(lines[index]));
+    end
+    drain("warm-up");
+    old_base = reference.base;
+    move_table(fresh_base(), 0);
+    $display("expecting table %04h, not the lines of table %04h cached before the set-base", expected_base,
+             old_base);
+    for (int index = 0; index < 8; index++) begin
+      send_flip(random_page_of(lines[index * 16]), 1'($urandom));
+    end
+    phase_end("flips after a set-base to a table that differs");
+
+    phase_begin("lookups after a set-base to a table that differs");
+    foreach (lines[index]) begin
+      send_lookup(random_page_of(lines[index]));
+    end
+    phase_end("lookups after a set-base to a table that differs");
+
+    phase_begin("misses just ahead of a set-base");
+    pick_lines(lines, 8);
+    fill_latency_min = 40;
+    fill_latency_max = 80;
+    foreach (lines[index]) begin
+      send_lookup(random_page_of(lines[index]));
+    end
+    move_table(fresh_base(), 0, 0);
+    phase_end("misses just ahead of a set-base");
   endtask
 
   task automatic test_random();
@@ -1344,6 +1560,10 @@ module btc_channel_tb;
     rate_check_pending = 1'b0;
     first_after_release = 1'b0;
     expected_base = 15'd0;
+    model_base_check = 1'b1;
+    base_moves = 0;
+    moves_with_fills = 0;
+    moves_with_flips = 0;
     send_gap_percent = 0;
     rsp_ready_percent = 100;
     memory_normal();
@@ -1360,6 +1580,8 @@ module btc_channel_tb;
       "ch_reset":    test_ch_reset();
       "reset_sweep": test_reset_sweep();
       "commands":    test_commands();
+      "moves":       test_moves();
+      "base_invalidate": test_base_invalidate();
       "random":      test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

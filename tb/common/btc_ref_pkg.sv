@@ -207,6 +207,7 @@ package btc_ref_pkg;
   class channel_reference;
     line_t           lines[line_address_t];
     logic [14:0]     base;
+    logic [14:0]     earlier_bases[$];
     logic            rate_now;
     logic            rate_known;
     logic            rate_pending[$];
@@ -318,6 +319,7 @@ package btc_ref_pkg;
         end
         COMMAND_SET_BASE: begin
           expected.kind = KIND_SET_BASE;
+          earlier_bases.push_back(base);
           base = page[14:0];
         end
         default: begin
@@ -457,11 +459,13 @@ package btc_ref_pkg;
       return "";
     endfunction
 
-    // Drop everything in flight, as core_rst_n does. Pages with flips in flight become uncertain
-    // until resync(), and so does the rate when a set-rate was in flight.
+    // Drop everything in flight, as core_rst_n does, which also returns the table base to 0. Pages with
+    // flips in flight become uncertain until resync(), and so does the rate when a set-rate was in flight.
     function int flush();
       int dropped;
       dropped = outstanding();
+      base = 15'd0;
+      earlier_bases.delete();
       foreach (commands[index]) begin
         if (commands[index].kind == KIND_FLIP) begin
           uncertain[{commands[index].address, commands[index].request[8:0]}] = 1'b1;
@@ -474,6 +478,19 @@ package btc_ref_pkg;
       commands.delete();
       lookups.delete();
       return dropped;
+    endfunction
+
+    // Copy the table to a new base, in the table and in memory, as software does before it moves a
+    // table. The copy takes every flip that has entered, which is the bias each page will have once
+    // those flips are done. The cache keeps its lines across the set-base, so only a copy makes every
+    // lookup's answer independent of which table its line came from.
+    function void copy_table(logic [14:0] from, logic [14:0] to, line_store store);
+      line_t data;
+      for (int line = 0; line < 8192; line++) begin
+        data = get_line(line_address(from, 13'(line)));
+        lines[line_address(to, 13'(line))] = data;
+        store.commit(line_address(to, 13'(line)), data);
+      end
     endfunction
 
     // Take memory as the truth once no write is in flight

@@ -304,7 +304,10 @@ module btc_top_tb;
   } request_t;
 
   request_t  device_queue [4][$];
-  request_t  host_table [4][int];
+  request_t  host_table [4][int][$];
+  int        host_count [4] = '{0, 0, 0, 0};
+  int        repeat_tag_pct = 0;
+  int        repeated_tags = 0;
   bit [7:0]  lane_seq [4] = '{0, 0, 0, 0};
   bit [15:0] host_tag [4] = '{0, 0, 0, 0};
   int        rotation [4] = '{0, 0, 0, 0};
@@ -336,7 +339,7 @@ module btc_top_tb;
   localparam string LANE_NAME [4] = '{"host0", "host1", "dev0", "dev1"};
 
   function automatic int outstanding(int lane);
-    return lane < 2 ? host_table[lane].size() : device_queue[lane].size();
+    return lane < 2 ? host_count[lane] : device_queue[lane].size();
   endfunction
 
   function automatic int total_outstanding();
@@ -378,8 +381,12 @@ module btc_top_tb;
     end
     if (bad_opcode_pct != 0 && random_chance(bad_opcode_pct)) opcode = 4'(random_range(1, 15));
     if (lane < 2) begin
-      tag = host_tag[lane];
-      host_tag[lane]++;
+      if (repeat_tag_pct != 0 && random_chance(repeat_tag_pct)) begin
+        tag = host_tag[lane] - 16'd1;
+      end else begin
+        tag = host_tag[lane];
+        host_tag[lane]++;
+      end
     end else begin
       tag = {8'(random_word()), lane_seq[lane]};
       if (mismatch_pct != 0 && random_chance(mismatch_pct)) tag[7:0] ^= 8'(random_range(1, 255));
@@ -417,10 +424,12 @@ module btc_top_tb;
       end
       device_queue[lane].push_back(request);
     end else begin
-      if (host_table[lane].size() >= HOST_LIMIT) begin
+      if (host_count[lane] >= HOST_LIMIT) begin
         fail($sformatf("%s accepted a request with %0d outstanding", LANE_NAME[lane], HOST_LIMIT));
       end
-      host_table[lane][int'(request.tag)] = request;
+      if (host_table[lane].exists(int'(request.tag))) repeated_tags++;
+      host_table[lane][int'(request.tag)].push_back(request);
+      host_count[lane]++;
     end
     if (outstanding(lane) > peak_outstanding[lane]) peak_outstanding[lane] = outstanding(lane);
   endfunction
@@ -444,12 +453,26 @@ module btc_top_tb;
       request = device_queue[lane].pop_front();
       expected_tag = {request.tag[15:8], request.sequence_number};
     end else begin
+      int pick = 0;
       if (!host_table[lane].exists(int'(tag))) begin
         fail($sformatf("%s response 0x%06h with a tag that is not outstanding", LANE_NAME[lane], data));
         return;
       end
-      request = host_table[lane][int'(tag)];
-      host_table[lane].delete(int'(tag));
+
+      // A tag still in use may stand for several requests, answered in any order
+      foreach (host_table[lane][int'(tag)][index]) begin
+        request_t candidate = host_table[lane][int'(tag)][index];
+        bit fits = status == candidate.status && opcode == candidate.opcode;
+        if (candidate.status != 1) fits &= reference_allows(candidate.page, candidate.low, bias);
+        if (fits) begin
+          pick = index;
+          break;
+        end
+      end
+      request = host_table[lane][int'(tag)][pick];
+      host_table[lane][int'(tag)].delete(pick);
+      if (host_table[lane][int'(tag)].size() == 0) host_table[lane].delete(int'(tag));
+      host_count[lane]--;
       expected_tag = request.tag;
     end
     responded[lane]++;
@@ -802,6 +825,7 @@ module btc_top_tb;
     for (int lane = 0; lane < 4; lane++) begin
       device_queue[lane].delete();
       host_table[lane].delete();
+      host_count[lane] = 0;
       lane_seq[lane] = 0;
       accepted[lane] = 0;
       responded[lane] = 0;
@@ -884,6 +908,7 @@ module btc_top_tb;
       for (int lane = 0; lane < 4; lane++) begin
         device_queue[lane].delete();
         host_table[lane].delete();
+      host_count[lane] = 0;
         directed[lane].delete();
       end
     end
@@ -1222,6 +1247,44 @@ module btc_top_tb;
     reg_expect_error(1, ADDRESS_SEQ_ERRORS, 0);
     reg_expect(ADDRESS_SEQ_ERRORS, {16'(seq_errors_expected[1]), 16'(seq_errors_expected[0])}, "SEQ_ERRORS after a write");
 
+    note("PHASE ERROR cleared while mismatches arrive");
+    mismatch_pct = 30;
+    start_traffic();
+    run_cycles(100);
+    reg_write_ok(ADDRESS_ERROR, 32'h3);
+    error_expected[1:0] = 0;
+    run_cycles(300);
+    drain("clear under mismatches");
+    mismatch_pct = 0;
+    check_count++;
+    if (error_expected[1:0] != 2'b11) fail("a device lane had no mismatch after the clear");
+    check_counters("after a clear under mismatches");
+
+    note("PHASE host tags used again while outstanding");
+    begin
+      int repeated_before = repeated_tags;
+
+      // Keep to one channel, because an answer does not say which of two requests with its tag it is for
+      channel_mask = 4'b0100;
+      repeat_tag_pct = 40;
+      hot_pct = 30;
+      hot_page = {pool[2][0], 2'd2, 9'd40};
+      ready_pct = '{50, 50, 90, 90};
+      start_traffic();
+      run_cycles(400);
+      drain("repeated host tags");
+      repeat_tag_pct = 0;
+      hot_pct = 0;
+      channel_mask = 4'hf;
+      ready_pct = '{90, 90, 80, 80};
+      check_count++;
+      if (repeated_tags - repeated_before < 20) begin
+        fail($sformatf("only %0d host requests reused a tag in use", repeated_tags - repeated_before));
+      end
+      note($sformatf("%0d host requests reused a tag in use", repeated_tags - repeated_before));
+      check_counters("after repeated host tags");
+    end
+
     note("PHASE errors set again after a clear");
     mismatch_pct = 50;
     bad_opcode_pct = 20;
@@ -1443,6 +1506,74 @@ module btc_top_tb;
     reg_expect(ADDRESS_FLIP_CMD, 0, "FLIP_CMD read");
     check_counters("after traffic on new bases");
 
+    note("PHASE table moves under traffic, with fills outstanding and a flip in progress");
+    begin
+      int        moves_with_fills = 0;
+      int        moves_with_flips = 0;
+      int        queued;
+      int        sent;
+      int        done;
+      bit [14:0] to;
+      bit [23:0] page;
+      traffic_defaults();
+      random_channel = 1;
+      new_line_pct = 10;
+      ready_pct = '{80, 80, 80, 80};
+      start_traffic();
+      for (int k = 0; k < 4; k++) begin
+        model_fill_min[k] = 80;
+        model_fill_max[k] = 150;
+        model_wdone_min[k] = 150;
+        model_wdone_max[k] = 200;
+        run_cycles(200);
+        page = {pool[k][k], 2'(k), 9'(k * 50 + 3)};
+        flip(page, !reference_last(page));
+        read_flip_status(queued, sent, done);
+        if (queued + sent != 0) moves_with_flips++;
+        if (fills_in_flight[k] != 0) moves_with_fills++;
+        do to = 15'(random_word()); while (to == channel_base[k] || to == 0);
+        note($sformatf("moving channel %0d from base 0x%04h to 0x%04h, %0d fills outstanding, %0d flips open", k,
+                       channel_base[k], to, fills_in_flight[k], queued + sent));
+        base_moving[k] = 1;
+        table_copy(k, to);
+        base_write(k, to);
+        reg_expect(ADDRESS_CH_BASE + 12'(4 * k), 32'(to), "CH_BASE after a move");
+        flip(page, !reference_last(page));
+        flip({pool[k][k + 1], 2'(k), 9'(k * 50 + 4)}, random_chance(50));
+        run_cycles(300);
+        model_fill_min[k] = 6;
+        model_fill_max[k] = 30;
+        model_wdone_min[k] = 1;
+        model_wdone_max[k] = 12;
+      end
+
+      // Two writes of one CH_BASE back to back, while the flip queue holds flips for that channel
+      page = {pool[1][2], 2'd1, 9'd77};
+      flip(page, !reference_last(page));
+      flip(page, !reference_last(page));
+      for (int index = 0; index < 2; index++) begin
+        do to = 15'(random_word()); while (to == channel_base[1] || to == 0);
+        table_copy(1, to);
+        base_write(1, to);
+      end
+      run_cycles(300);
+      drain("table moves");
+      flips_wait_done(10000, "table moves");
+      check_count++;
+      if (moves_with_fills < 2) fail($sformatf("only %0d table moves met an outstanding fill", moves_with_fills));
+      if (moves_with_flips < 2) fail($sformatf("only %0d table moves met a flip in progress", moves_with_flips));
+
+      // Hold every channel to its new base from here
+      for (int k = 0; k < 4; k++) begin
+        base_moving[k] = 0;
+        base_retire(k);
+      end
+      start_traffic();
+      run_cycles(400);
+      drain("traffic on the moved tables");
+      check_counters("after the table moves");
+    end
+
     note("PHASE core registers during a long core_rst_n, with requests offered");
     fork
       core_reset(600);
@@ -1474,6 +1605,39 @@ module btc_top_tb;
     reg_expect(ADDRESS_FLIP_STATUS, 0, "FLIP_STATUS after core_rst_n");
     check_counters("after core_rst_n");
     reg_same_cycle = 0;
+  endtask
+
+  // The outcome that users expect, which the partition does not give: once a set-base has been taken,
+  // lookups and flips work on the new table even where the old one differs and its lines are cached
+  task automatic test_base_invalidate();
+    note("PHASE table moves to tables that differ, lines of the old tables cached");
+    make_pools(32, 2);
+    warm_up();
+    for (int k = 0; k < 4; k++) begin
+      bit [14:0] to;
+      bit [23:0] forget[$];
+      do to = 15'(random_word()); while (to == channel_base[k] || to == 0);
+      note($sformatf("moving channel %0d from base 0x%04h to 0x%04h without a copy", k, channel_base[k], to));
+      base_write(k, to);
+
+      // Take every page of the channel from the new table from here
+      foreach (pages[page]) begin
+        if (page[10:9] == 2'(k)) forget.push_back(page);
+      end
+      foreach (forget[index]) pages.delete(forget[index]);
+
+      // Wait for a flip written after the move, which is answered only after the set-base
+      flip({pool[k][0], 2'(k), 9'd9}, random_chance(50));
+      flips_wait_done(5000, "flip behind the move");
+      base_retire(k);
+    end
+
+    note("PHASE traffic on the moved tables");
+    traffic_defaults();
+    random_channel = 1;
+    start_traffic();
+    run_cycles(1000);
+    drain("traffic on the moved tables");
   endtask
 
   // Stop the flip stream and let its last register access finish
@@ -1961,6 +2125,7 @@ module btc_top_tb;
       "reset_reg": test_reset_reg();
       "reset_all": test_reset_all();
       "random": test_random();
+      "base_invalidate": test_base_invalidate();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 

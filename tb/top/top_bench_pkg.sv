@@ -74,6 +74,10 @@ package top_bench_pkg;
     allowed_base[channel].push_back(channel_base[channel]);
   endfunction
 
+  // While a table moves under traffic, fills on every base since the move stay allowed until the test
+  // retires them, because a fill issued before the set-base may be sent after one issued behind it
+  bit base_moving [4] = '{0, 0, 0, 0};
+
   // Accept an address on an allowed base. The first use of the current base retires the older ones.
   function automatic void base_check(int channel, bit [27:0] address, string what);
     bit found = 0;
@@ -83,7 +87,7 @@ package top_bench_pkg;
     if (!found) begin
       fail($sformatf("mem%0d %s address 0x%07h has base 0x%04h, expected 0x%04h",
                      channel, what, address, address[27:13], channel_base[channel]));
-    end else if (address[27:13] == channel_base[channel]) begin
+    end else if (address[27:13] == channel_base[channel] && !base_moving[channel]) begin
       allowed_base[channel].delete();
       allowed_base[channel].push_back(channel_base[channel]);
     end
@@ -190,6 +194,22 @@ package top_bench_pkg;
   // Let each page also take what memory holds now, for lookups that straddle a core reset
   function automatic void reference_widen();
     foreach (pages[page]) pages[page].values.push_back(memory_bias(page));
+  endfunction
+
+  // Copy a channel's table to a new base as software does before it moves the table, with every flip
+  // written so far applied
+  function automatic void table_copy(int channel, bit [14:0] to);
+    bit [14:0] from = channel_base[channel];
+    for (int line = 0; line < 8192; line++) begin
+      memory_store[channel].commit({to, 13'(line)}, memory_store[channel].read({from, 13'(line)}));
+    end
+    foreach (pages[page]) begin
+      if (page[10:9] == 2'(channel)) begin
+        line_t data = memory_store[channel].read({to, page[23:11]});
+        data[page[8:0]] = reference_last(page);
+        memory_store[channel].commit({to, page[23:11]}, data);
+      end
+    end
   endfunction
 
   // Check that every bit of a written line is a value that its page may hold
