@@ -91,30 +91,9 @@ for {set round 1} {$round <= 3 && [file exists $reports/route_drc.rpt]} {incr ro
   set text [read $stream]
   close $stream
   set names [lsort -unique [regexp -all -inline -line {net:[^\s]+} $text]]
-  set nets {}
-  foreach name $names {
-    lappend nets [$block findNet [string range $name 4 end]]
-  }
-
-  # Free every signal pin of a macro that a violation names
-  # A pin next to a macro's supply bar can stay blocked by its neighbours'
-  # wires, so from the second round on all of that macro's nets are routed
-  # again with it.
-  if {$round > 1} {
-    foreach name [lsort -unique [regexp -all -inline -line {inst:[^\s]+} $text]] {
-      set inst [$block findInst [string range $name 5 end]]
-      if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
-          lappend nets [$iterm getNet]
-        }
-      }
-    }
-  }
   set rerouted 0
-  foreach net [lsort -unique $nets] {
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
     if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
