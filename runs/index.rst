@@ -174,3 +174,36 @@ are in the files beside this one.
      - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
      - 6,254 um2 of cells, 40,676 placed
      - Whole sign-off at the outline goals
+   * - ``mem_clk`` from the tree, clock pins centred
+     - ``19c1920`` (taken out)
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +41.5 ps
+     - 0
+     - +9.2 ps
+     - 0
+     - DRC and LVS pass
+     - 3,462 um2 of cells, 20,360 placed
+     - Forwarded clock from the tree, and the top's grid
+   * - M7 every 5.4 um on that partition
+     - ``64775c9`` (taken out)
+     - top
+     - sign-off stopped, ``ir`` FAIL (``VSS`` 4.7%)
+     - +33.9 ps (flow)
+     - 0
+     - +8.5 ps (flow, FF)
+     - 0
+     - 0 router
+     - M7 every 5.4 um
+     - Forwarded clock from the tree, and the top's grid
+   * - M7 every 10.8 um on that partition
+     - working copy
+     - top
+     - route, 3 router violations
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 3 at ``u_ingress_host0``
+     - n/a
+     - Forwarded clock from the tree, and the top's grid
