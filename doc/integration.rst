@@ -203,39 +203,50 @@ own grid above M8 is not part of this share.
 Deliverables
 ------------
 
-The Makefile builds every view from a clean checkout. The views are written
-under ``build/btc_top/`` and ``build/btc_channel/``, and the Makefile gives
-the exact path of each.
+``make views`` builds every view from a clean checkout, under
+``build/btc_top/views/`` and ``build/btc_channel/views/``. ``make
+views-check`` reads each view back into the router and the timer.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
+     - File
      - Kept for
    * - GDS
-     - top (with the four partitions merged), partition
+     - ``DESIGN.gds`` (the top with the four partitions merged)
      - the layout
    * - LEF abstract
-     - top, partition
+     - ``DESIGN.lef``
      - placement and routing of the level above
    * - Liberty timing view
-     - top, partition
-     - each mode (``func_full``, ``func_reduced``, ``scan_shift``) at the
-       slow and fast corners. The partition's view that the top uses holds
-       the arcs of all three modes in one file per corner
+     - ``DESIGN_MODE_CORNER.lib``, each of ``func_full``, ``func_reduced``
+       and ``scan_shift`` at SS, TT and FF, each written with one mode and
+       one corner loaded
+     - timing the level above. The partition's view that the top's own
+       flow uses (``build/btc_channel/abstract/``) holds the arcs of all
+       three modes in one file per corner
    * - netlist
-     - top, partition
+     - ``DESIGN.v``
      - the final routed netlist
    * - SPEF
-     - top, partition
-     - each corner
+     - ``DESIGN_CORNER.spef``
+     - each corner (the kit has one extraction rule set, so they are equal)
    * - SDC
-     - top, partition
-     - each mode, kept in the repository under ``sdc/``
+     - ``MODE_CORNER.sdc``, written out on the final layout with every
+       clock, reference pin and budget resolved. The sources are kept under
+       ``sdc/``
+     - reading with the netlist alone
    * - pin order
-     - top, partition
-     - each edge, in the order of the pins
+     - ``DESIGN.pins``, each edge's pins in order along it
+     - placing the macro and its neighbours
+
+The top timed on the partition's per-mode views differs from the top's
+sign-off by up to 42.6 ps of setup slack (``func_reduced`` at SS) and 21 ps
+of hold slack (``scan_shift`` at FF), more than the check's 10 ps tolerance,
+so ``make views-check`` fails and the per-mode views are not yet signed off
+for timing. The all-mode view and the flat timing of the whole hierarchy are
+what the sign-off figures rest on.
 
 Known limitations
 -----------------

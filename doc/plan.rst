@@ -560,6 +560,43 @@ value, for example a lane that steps through the pages of a line that is
 being filled. New lookups then wait at issue while replays drain the table,
 so the burst costs throughput but not correctness.
 
+Margins held by the layout
+--------------------------
+
+An ECO on a signed-off layout adds cells and wire, and every figure below is
+held with room for one. A layout that misses one of these figures is not
+handed on, even where the specification's limit is still met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification's limit
+     - Held to
+     - Reason for the room
+   * - static IR drop, top
+     - 2.0% (the top's share)
+     - 1.8%
+     - an ECO adds cells under the same straps
+   * - static IR drop, partition
+     - 1.0% (the partition's share)
+     - 0.9%
+     - as above
+   * - ``ch_clk`` insertion, flat, SS
+     - 350 ps
+     - 330 ps
+     - a late buffer on the tree, and the top's port buffer on
+       ``memK_hi_clk``
+   * - setup slack at sign-off, each level
+     - 0 ps
+     - +20 ps
+     - an ECO's buffers and reroutes add delay to the paths that they touch
+   * - hold slack at sign-off, each level
+     - 0 ps
+     - +4 ps
+     - flat timing of the hierarchy has read hold up to 1 ps worse than
+       each level alone, and an ECO's reroutes move the fast paths
+
 Derived sizes and margins
 -------------------------
 
