@@ -17,6 +17,9 @@ STAGE = $(FLOW_DIR)/stage.sh
 
 # Protocol models, outside CI (they need the rumur package)
 include model/model.mk
+
+# Proofs that some of the top's surviving mutants change no output
+include formal/formal.mk
 all: top-place
 
 # The tests that CI runs

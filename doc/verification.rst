@@ -531,72 +531,75 @@ the registers run and the fresh-line rounds of the backpressure run were
 written for mutants that earlier runs missed.
 
 Each remaining survivor was checked against the Interface specification.
-Five of them change no port of ``btc_top`` while the clocks run at their
-periods and every reset meets its minimum length. Two change only what the
-specification leaves free (a fill identifier, a victim way or the latency
-of an answer), and one needs more traffic than the run list can afford.
-None of them is proved equivalent.
+``make mutant-proofs`` runs the formal proofs in ``formal/``, each of which
+compares the RTL with a copy that a script mutates at run time. The proofs
+start every register at 0, take an x (a read of a disabled SRAM) as 0, and
+hold the reset for the first three cycles. One survivor
+is proved to change no output, one is proved only under a rule of the lookup
+pipeline whose own proof is still undecided, one needs more traffic than the
+run list can afford, and the others are argued but not proved.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no run shows it
+     - Outcome
    * - check bit over ``valid`` and ``tag[6:4]`` of the way that a line
        entry invalidates, with tag bit 5 stuck at 1 (channel 3)
-     - The bit is written only together with a valid bit of 0. The tag
-       compare and the victim choice use a way's check bits only when its
-       valid bit is 1, and the way stays invalid until the entry's fill
-       writes it again with fresh check bits, or until ``core_rst_n``
-       clears the tag store.
-   * - ``rate_target`` of the transfer engine loaded in every idle cycle
+     - Argued, no proof. The bit is written only together with a valid bit
+       of 0. The tag compare and the victim choice use a way's check bits
+       only when its valid bit is 1, and the way stays invalid until the
+       entry's fill writes it again with fresh check bits, or until
+       ``core_rst_n`` clears the tag store.
+   * - ``rate_target`` of the transfer engine loaded in every state
        (channel 2)
-     - It is read only at the end of the drain state, and both designs load
-       it with the requested rate on entry to that state. The mutant loads
-       the same requested rate in other cycles as well, and that rate
-       cannot change before the read, because a second set-rate command
-       does not issue until the first one is answered.
+     - Proved by make mutant-proofs (rate_target) on the transfer engine,
+       given that ``rate_value`` changes only after a cycle in which
+       ``rate_request`` is low. The proof of that rule on the lookup
+       pipeline, make mutant-proofs (rate_value_held), is undecided within
+       its time limit, so the mutant stays a survivor.
    * - bit 20 of the channel 0 lookup counter stuck at 0
-     - A read of the counter shows the bit, but only after 2\ :sup:`20`
-       lookups on one channel. A channel answers at most one lookup in each
-       ``ch_clk`` cycle, so this takes at least 0.98 ms of simulated time.
-       At 6 to 10 us of simulated time per second, that is 100 to 160 s of
-       run time against the 40 s that the sign-off command allows for all
-       runs.
+     - Stays. A read of the counter shows the bit, but only after
+       2\ :sup:`20` lookups on one channel. A channel answers at most one
+       lookup in each ``ch_clk`` cycle, so this takes at least 0.98 ms of
+       simulated time. At 6 to 10 us of simulated time per second, that is
+       100 to 160 s of run time against the 40 s that the sign-off command
+       allows for all runs.
    * - reset state of the register file that skips the wait for a low
        request
-     - The register port sees ``core_rst_n`` through its two-stage
-       ``reg_clk`` synchroniser and drops its request at the third
-       ``reg_clk`` edge, within 30 ns. The register file's own two-stage
-       synchroniser passes the low request within 2 ns more. The register
-       file leaves reset at the third ``core_clk`` edge after the release,
-       which is at least 34 ns after the reset started. The request is
-       therefore low whenever the wait state is left, and only a
+     - Argued, no proof. The register port sees ``core_rst_n`` through its
+       two-stage ``reg_clk`` synchroniser and drops its request at the
+       third ``reg_clk`` edge, within 30 ns. The register file's own
+       two-stage synchroniser passes the low request within 2 ns more. The
+       register file leaves reset at the third ``core_clk`` edge after the
+       release, which is at least 34 ns after the reset started. Only a
        ``core_rst_n`` shorter than the 32 ns minimum, or a stopped
        ``reg_clk``, would show the mutant.
    * - a flip's line entry freed at the release of any flip entry
        (channel 3)
-     - At most one entry is in the flip state. A flip is given an entry of
-       its own only while the flip unit is idle with no write-back, and the
-       unit does not return to idle until after that entry is released.
+     - Proved by make mutant-proofs (flip_release_any). The mutated line
+       table gives the same next state and outputs as the original in every
+       state that the lookup pipeline reaches, because at most one entry is
+       in the flip state and every release names it.
    * - a flip's line entry freed one cycle after it is taken (channel 3)
-     - Issue stops from the flip's issue until its word is written back
-       into the line store, which is also when the entry is released, so
-       no allocation and no invalidate is made in between. The early free
-       can only give the first miss after the flip another entry index, or
-       the flipped line's way as its victim. Both are legal, because nothing
-       holds the flipped line then, and a fill of it waits for its
-       write-back.
+     - Argued, no proof. Issue stops from the flip's issue until its word is
+       written back into the line store, which is also when the entry is
+       released, so no allocation and no invalidate is made in between.
+       The entry's own state does differ, so the one-step proof
+       (``formal/prove.py flip_release_early``) fails by design, and no
+       proof of the outputs of two copies has finished.
    * - every command answer at respond held for its turn (channel 0)
-     - A held answer is stored with its result bits and sent again from
-       the command slots at its turn, so its bits and its order among
-       commands are unchanged. The table base is taken at respond in both
-       designs. Only the latency of set-base answers, ignored codes and
-       flips to the bias in force changes.
+     - Stays, because it changes only a latency. ``formal/prove.py
+       held_answer`` finds the state: a command answer that reaches respond
+       at the head of the command order (a set-base answer, or a flip to the
+       bias in force) is held and sent again from the command slots, a few
+       ``ch_clk`` cycles later, with the same bits and in the same order.
+       The specification sets no bound on that latency, so no test can fail
+       on it.
    * - flip number of the command source reset to 32
-     - The number travels only in the handle of flip words. The partition
-       echoes a handle without reading it, and the response router drops
-       the handle of every command answer.
+     - Argued, no proof. The number travels only in the handle of flip
+       words. The partition echoes a handle without reading it, and the
+       response router drops the handle of every command answer.
 
 The coverage check reaches 99.3% of the RTL's lines and 98.9% of its
 branches. Three phases were added to reach branches that the runs had met
