@@ -132,7 +132,7 @@ Runs
 
 The sign-off command allows 40 s for all runs together, because its
 gate-level and mutant checks repeat them many times. On the RTL the twelve
-runs take under 3 s of wall-clock time.
+runs take about 5 s of wall-clock time.
 
 .. list-table::
    :header-rows: 1
@@ -165,8 +165,9 @@ runs take under 3 s of wall-clock time.
      - Full to reduced to full under sustained lookups with misses, then
        again with flips, a set-rate to the rate in force and a slow
        controller. Set-rate commands back to back, each of which must answer
-       with its own rate. Prints ``FIGURE min_mem_clk_phase_ps`` and the
-       shortest period in which the clock stopped.
+       with its own rate. Flip write-backs meeting set-rate commands in both
+       orders. Prints ``FIGURE min_mem_clk_phase_ps`` and the shortest period
+       in which the clock stopped.
    * - ``+test=core_reset``
      - ``core_rst_n`` with fills outstanding whose data returns after
        release, during a write-back, and from random traffic, with a request
@@ -184,7 +185,9 @@ runs take under 3 s of wall-clock time.
    * - ``+test=commands``
      - Set table base (addresses on ``mem_cmd_addr``), every unsupported
        opcode (no cache access), ignored command codes, and long stalls on
-       ``rsp_ready`` that fill both crossing FIFOs.
+       ``rsp_ready`` that fill both crossing FIFOs. Table moves under
+       traffic: with fills outstanding, two set-base commands back to back,
+       with a flip in progress and behind a set-rate.
    * - ``+test=random +seed=1``
      - Sixteen rounds of random traffic, runs to one line, controller
        behaviour and back-pressure, some at reduced rate, each with a rate
@@ -430,9 +433,11 @@ command's options.
      - 2.7 s
    * - ``+test=errors``
      - sequence mismatches and unsupported opcodes on every lane, both on one
-       request, ``ERROR`` cleared bit by bit, writes to ``SEQ_ERRORS``
-     - 13.2 us
-     - 0.8 s
+       request, ``ERROR`` cleared bit by bit, writes to ``SEQ_ERRORS``,
+       ``ERROR`` cleared while mismatches arrive, and host tags reused while
+       outstanding
+     - 20.5 us
+     - 1.3 s
    * - ``+test=flips``
      - eight flips of one page under lookups from every lane, two flips back to
        back, a flip to the bias in force, flips behind a slow ``wdone``,
@@ -447,9 +452,11 @@ command's options.
        read-only and unused addresses, new table bases under traffic,
        and a 600 ns ``core_rst_n`` with register accesses and requests
        offered, every access raising ``reg_req`` in the cycle that sets its
-       address and data, and the table bases written and read back to back
-     - 25.3 us
-     - 1.6 s
+       address and data, the table bases written and read back to back,
+       a table move of each channel under traffic with fills outstanding
+       and a flip in progress, and two ``CH_BASE`` writes back to back
+     - 34 us
+     - 2.2 s
    * - ``+test=reset_core``
      - ``core_rst_n`` in traffic with flips in flight, at each of 28 cycles of
        a lookup's round trip, at 24 points of a register access that
