@@ -111,6 +111,68 @@ from the mean clock arrival at those registers. Time the controller against
 the Liberty views of the macro, which carry the real arcs to and from
 ``memK_clk``.
 
+Clock figures at the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from the clock tree check of the whole hierarchy in the
+``make signoff`` run at ``525aac7``, at SS with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion from the port
+     - Skew
+     - Limit
+   * - ``ch_clk`` of each partition, from ``memK_hi_clk`` or ``memK_lo_clk``
+     - 347.1 ps (full rate), 346.5 ps (reduced)
+     - 38.4 ps
+     - 350 ps, 80 ps
+   * - ``core_clk`` over the whole hierarchy
+     - 451.1 ps
+     - 45.0 ps
+     - 600 ps, 100 ps
+
+Port budgets by mode
+~~~~~~~~~~~~~~~~~~~~
+
+Each budget is the part of the cycle that your side takes, as a maximum
+input or output delay. The minimum is 0 ps everywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func_full``
+     - ``func_reduced``
+     - ``scan_shift``
+   * - ``memK_*``, from ``memK_clk``
+     - 375 ps
+     - 500 ps
+     - 5 ns, from ``scan_clk``
+   * - ``hostN_*``, ``devN_*``, from ``core_clk``
+     - 450 ps
+     - 450 ps
+     - 5 ns, from ``scan_clk``
+   * - ``reg_*``, from ``reg_clk``
+     - 5 ns
+     - 5 ns
+     - 5 ns, from ``scan_clk``
+   * - ``scan_in``, ``scan_out``
+     - bounded, not timed
+     - bounded, not timed
+     - 5 ns, from ``scan_clk``
+
+Scan
+~~~~
+
+The macro has eight chains, ``scan_in[i]`` to ``scan_out[i]``, shifted by
+``scan_clk`` at up to 100 MHz with ``scan_mode`` and ``scan_en`` high and every
+reset released. Chain ``2K+j`` first runs through chain ``j`` of partition K
+(2,693 flops) and then through about 1,070 of the top's flops, 3,763 to 3,765
+flops in all. The kit's scan flop has only an inverted output, so the data
+is inverted once per flop. The clock switches' registers are off the chains.
+
 Resets
 ------
 
@@ -250,6 +312,14 @@ what the sign-off figures rest on.
 
 Known limitations
 -----------------
+
+* The macro is not signed off. The partition passes the sign-off command as
+  a whole. The top passes every check but ``drc``, whose ``M4.W.3`` markers
+  all lie inside the SRAMs nested in the partitions, where the command does
+  not draw those SRAMs. The partition's own DRC of the same shapes passes.
+* A set-base command does not invalidate the cached lines of the channel.
+  Follow the Interface specification (Moving a table) when you change a
+  table base.
 
 * Every figure that rests on the typical-only SRAM views is an estimate.
 * On a device lane the response's tag low byte is the lane's sequence
