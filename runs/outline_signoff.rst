@@ -82,3 +82,17 @@ them.
 
 Not run: ``signoff run --release``. The mutant survivors of the top were
 argued, not proved, at this commit.
+
+Release run of the partition
+----------------------------
+
+``signoff run signoff/btc_channel.toml --release`` on the partition built by
+the same flow, with the benches of ``5914fff``, gave::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS btc_channel: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+Its figures equal those recorded from the ``525aac7`` run. The top's release
+run was not made, because the top's ``drc`` row is open and a release run
+allows nothing open.
