@@ -7,3 +7,24 @@
 if {!$::env(REPAIR_CROSSTALK)} {
   set_signoff_parts -noise_cures 0
 }
+
+# Read the extraction rules for estimates too
+# Parasitic estimates then follow the rules that extraction uses.
+proc use_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+# Mend the markers that detailed routing leaves
+proc mend_routing {} {
+  finish_route
+}
+
+# Repair timing and limits on extracted wires, and route the changes
+# The repair extracts, repairs setup, hold, slew and capacitance, routes the
+# changed nets and extracts again, round by round, and undoes a round that
+# makes things worse.
+proc repair_extracted_timing {rules setup_margin hold_margin route_seconds} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] -skip_antennas \
+    -route_args [list -droute_time_limit $route_seconds]
+}
