@@ -201,11 +201,11 @@ level-reset-check-bad: level-final
 	@echo "== reset_state_check_bad: $(RESULTS_DIR)/final.v"
 	@$(ROOT)/checks/reset_state_check_bad $(DESIGN)
 
-# Clock tree, routing and final layout
-.PHONY: level-cts level-route level-final
+# Clock tree, routing, ECO and final layout
+.PHONY: level-cts level-route level-eco level-final
 
 ROUTE_STAGE = $(PNR_ROUTE) $(FLOW_DIR)/$(1).tcl
-LATE_INPUTS = $(COMMON_INPUTS) $(FLOW_DIR)/corners.tcl
+LATE_INPUTS = $(COMMON_INPUTS) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/routing_checks.tcl
 
 level-cts: level-place
 	@$(STAGE) cts $(RESULTS_DIR)/cts.stamp $(RESULTS_DIR)/cts.odb \
@@ -219,11 +219,18 @@ level-route: level-cts
 	  -- $(call ROUTE_STAGE,route)
 	@grep -h -E '^route \w+:' $(RESULTS_DIR)/reports/route.rpt | sed 's/^/   /'
 
+# Late fixes on the routed layout, with a database of their own
+level-eco: level-route
+	@$(STAGE) eco $(RESULTS_DIR)/eco.stamp $(RESULTS_DIR)/eco.odb \
+	  --in $(RESULTS_DIR)/route.stamp $(FLOW_DIR)/eco.tcl $(LATE_INPUTS) \
+	  -- $(call ROUTE_STAGE,eco)
+	@grep -h -E '^eco \w+:' $(RESULTS_DIR)/reports/eco.rpt | sed 's/^/   /'
+
 # The GDS holds the kit's cell layouts, and the SRAM cells stay empty because
 # the kit gives them LEF views only
-level-final: level-route
+level-final: level-eco
 	@$(STAGE) final $(RESULTS_DIR)/final.stamp $(RESULTS_DIR)/final.odb \
-	  --in $(RESULTS_DIR)/route.stamp $(FLOW_DIR)/finish.tcl $(LATE_INPUTS) \
+	  --in $(RESULTS_DIR)/eco.stamp $(FLOW_DIR)/finish.tcl $(LATE_INPUTS) \
 	  -- $(call ROUTE_STAGE,finish)
 	@$(STAGE) gds $(RESULTS_DIR)/gds.stamp $(RESULTS_DIR)/final.gds \
 	  --in $(RESULTS_DIR)/final.stamp $(FLOW_DIR)/gds.py $(LAYOUT_TECH) $(GDS_CELLS) \

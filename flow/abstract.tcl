@@ -33,13 +33,14 @@ set constraints $copies/$::env(VIEWS_SDC)
 # database gives an early view on estimated wires and ideal clocks.
 read_libraries $corner
 read_db $results/$::env(ABSTRACT_STAGE).odb
+apply_tool_settings
 read_sdc $constraints
 source $::env(SET_RC_TCL)
 if {$::env(ABSTRACT_STAGE) eq "place"} {
   estimate_parasitics -placement
 } else {
   set_propagated_clock [all_clocks]
-  set_extraction_rules_file $::env(RCX_RULES)
+  use_extraction_rules $::env(RCX_RULES)
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 }
 

@@ -9,9 +9,10 @@ set corner [lindex $::env(REPAIR_CORNERS) 0]
 define_corners $corner
 read_libraries $corner
 read_db $results/final.odb
+apply_tool_settings
 set ::clock_tree_built 1
 read_sdc [file dirname $::env(SDC_FILE)]/$mode.sdc
-set_extraction_rules_file $::env(RCX_RULES)
+use_extraction_rules $::env(RCX_RULES)
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
 # Report insertion and skew from the partition pins

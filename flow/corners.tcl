@@ -71,6 +71,13 @@ proc report_corners {name} {
     puts $stream $line
     close $stream
   }
+  set line [format "%s limits: %d slew, %d capacitance and %d fanout misses" $name \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+  puts $line
+  set stream [open $report a]
+  puts $stream $line
+  close $stream
   report_design_area
 }
 

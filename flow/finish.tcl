@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
-load_repair_corners route
+load_repair_corners eco
 
 # Check the routed layout once more
 check_placement -verbose
@@ -19,7 +19,7 @@ save_stage final
 write_verilog $results/final.v
 
 # Time the extracted layout
-set_extraction_rules_file $::env(RCX_RULES)
+use_extraction_rules $::env(RCX_RULES)
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 add_repair_modes {extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing}
 report_corners final

@@ -24,8 +24,9 @@ foreach file [glob [file dirname $::env(SDC_FILE)]/*.sdc] {
 # Read the routed level at this corner alone
 read_libraries $corner
 read_db $results/final.odb
+apply_tool_settings
 source $::env(SET_RC_TCL)
-set_extraction_rules_file $::env(RCX_RULES)
+use_extraction_rules $::env(RCX_RULES)
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 set ::clock_tree_built 1
 read_sdc $copies/$mode.sdc

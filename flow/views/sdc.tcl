@@ -13,8 +13,9 @@ set name ${mode}_$corner
 # slack at SS against the sign-off, so each corner gets a file of its own.
 read_libraries $corner
 read_db $results/final.odb
+apply_tool_settings
 source $::env(SET_RC_TCL)
-set_extraction_rules_file $::env(RCX_RULES)
+use_extraction_rules $::env(RCX_RULES)
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
 # Read the mode after the tree
