@@ -6,6 +6,7 @@ THREADS ?= 5
 SYNTH_VERSION = gatesyn --version
 SYNTH = gatesyn --run-record $(RESULTS_DIR)/synth.run.json $(TOOLS_DIR)/synth.tcl
 SYNTH_SCRIPTS = $(TOOLS_DIR)/synth.tcl
+UNIT_CELLS = gatesyn $(TOOLS_DIR)/unit_cells.tcl
 
 # Place and route
 PNR_VERSION = laypnr -version
