@@ -12,7 +12,7 @@ export THREADS
 
 STAGE = $(FLOW_DIR)/stage.sh
 
-.PHONY: all synth floorplan place abstract equivalence check-floorplan ci test readme-picture
+.PHONY: all synth floorplan place abstract equivalence check-floorplan unit-cells ci test readme-picture
 .DEFAULT_GOAL := all
 
 # Protocol models, outside CI (they need the rumur package)
@@ -71,6 +71,7 @@ place: channel-place top-place
 abstract: channel-abstract
 equivalence: channel-equivalence
 check-floorplan: channel-check-floorplan top-check-floorplan
+unit-cells: channel-unit-cells top-unit-cells
 
 # Level targets
 # channel-STAGE and top-STAGE run one level's stage in a make of its own,
@@ -99,7 +100,7 @@ SDC_INPUTS = $(sort $(wildcard $(dir $(SDC_FILE))*.sdc))
 COMMON_INPUTS = $(FLOW_DIR)/common.tcl $(STAGE) $(SDC_INPUTS) $(PNR_SETTINGS_TCL)
 
 .PHONY: level-synth level-floorplan level-pdn level-scan level-place level-image \
-  level-abstract level-equivalence level-check-floorplan level-check-floorplan-bad
+  level-abstract level-equivalence level-unit-cells level-check-floorplan level-check-floorplan-bad
 
 level-synth:
 	@mkdir -p $(RESULTS_DIR)
@@ -156,6 +157,12 @@ level-abstract: level-$(ABSTRACT_STAGE)
 	    --var corner=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) VIEWS_SDC=$(VIEWS_SDC) \
 	    -- $(PNR) $(FLOW_DIR)/abstract.tcl || exit 1; \
 	done
+
+# Cells of each unit, from a synthesis run with the units kept as modules
+level-unit-cells:
+	@mkdir -p $(RESULTS_DIR)
+	@$(UNIT_CELLS)
+	@cat $(RESULTS_DIR)/units/units.txt
 
 level-equivalence: level-place
 	@$(STAGE) equivalence $(RESULTS_DIR)/equivalence.stamp $(RESULTS_DIR)/equivalence/result.txt \
