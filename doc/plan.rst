@@ -449,6 +449,83 @@ Budgets
      - 4.0 G lookups/s at full rate, 3.2 G/s at reduced rate
      - capacity 4.27 G/s at full rate, measured in the top testbench
 
+Cells by unit
+~~~~~~~~~~~~~
+
+Synthesis flattens each level, so the units' shares come from a second run
+with the units kept as modules (``make unit-cells``). Its kept borders stop
+some optimisation, so its totals, 17,667 and 29,710 cells, lie 10% and 4%
+over the flat netlists. Clock, hold and port buffers are added in layout and
+are not in these figures.
+
+.. list-table:: Partition (``PARKED_LOOKUPS`` 48)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - parked lookups (``parked_table``)
+     - 5,833
+     - 2,671
+   * - line entries (``line_table``)
+     - 2,843
+     - 428
+   * - memory port (``transfer_engine``)
+     - 2,568
+     - 845
+   * - lookup pipeline, own logic (``lookup_pipeline``)
+     - 2,515
+     - 482
+   * - flip unit (``flip_unit``)
+     - 2,395
+     - 554
+   * - crossing FIFOs, both (``cdc_fifo``)
+     - 1,457
+     - 398
+   * - clock switch and reset synchronisers
+     - 45
+     - 19
+   * - SRAMs at the partition's own level
+     - 11
+     - 0
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - queue FIFOs of the routers and reorder buffers (``btc_head_fifo``)
+     - 7,086
+     - 3,334
+   * - host response queues (``btc_host_response``, two)
+     - 6,521
+     - 1,672
+   * - event counters (``btc_event_counter``)
+     - 5,637
+     - 1,088
+   * - reorder buffers (``btc_reorder_buffer``, two)
+     - 2,904
+     - 634
+   * - ingress lanes (``btc_ingress_lane``, four)
+     - 2,819
+     - 688
+   * - register file
+     - 1,497
+     - 272
+   * - request and response routers, arbiters
+     - 1,533
+     - 255
+   * - register port and command source
+     - 956
+     - 214
+   * - flip queue (``btc_flop_fifo``, in the command source)
+     - 719
+     - 413
+   * - test clock muxes, reset synchronisers, top's own logic
+     - 38
+     - 4
+
 Timing must close at SS (0.63 V, 100 C) with 5% on-chip variation on cells
 and nets, and hold must also close at FF. The SRAM views are typical only, so
 their delays carry a further 10% derate. Every figure below that uses an SRAM
