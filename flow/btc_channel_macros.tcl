@@ -47,8 +47,33 @@ place_macro -macro_name $input_fifo -location [list $input_fifo_x $fifo_y] -orie
 place_macro -macro_name $output_fifo -location [list $output_fifo_x $fifo_y] -orientation R0 -exact
 
 # Memory port on the south edge, in port order and centred
+# The clock pins go to the middle of the row, with the data ports split in
+# port order either side, so that the clock switch and the root of the ch_clk
+# tree sit at the south centre. At the east end of the row the trunk had to
+# cross the whole partition.
 set pitch $::env(PIN_PITCH)
-place_pin_row [ordered_ports $::env(SOUTH_PINS)] south $x_centre $pitch
+set clock_ports [ordered_ports $::env(SOUTH_CENTRE_PINS)]
+set data_ports {}
+foreach port [ordered_ports $::env(SOUTH_PINS)] {
+  if {$port ni $clock_ports} {
+    lappend data_ports $port
+  }
+}
+# Split at the port boundary nearest the middle, so that no bus straddles the clocks
+set half 0
+set middle [expr {[llength $data_ports] / 2.0}]
+set index 0
+set previous ""
+foreach port $data_ports {
+  set base [regsub {\[\d+\]$} $port {}]
+  if {$base ne $previous && abs($index - $middle) < abs($half - $middle)} {
+    set half $index
+  }
+  set previous $base
+  incr index
+}
+set south_row [concat [lrange $data_ports 0 [expr {$half - 1}]] $clock_ports [lrange $data_ports $half end]]
+place_pin_row $south_row south $x_centre $pitch
 
 # Core side on the north edge, each lane over its FIFO
 set request_ports [ordered_ports {req_*}]

@@ -60,9 +60,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "Put $sram_index SRAM clock pins behind buffers of their own"
 
-# Keep the forwarded clock port on the root
-# mem_clk is taken from the switch output ahead of the tree, so its port
-# leaves the net while the tree is built and rejoins the root afterwards.
+# Keep the forwarded clock port off the tree while it is built
+# The port is no sink of the tree, so it leaves the root net while the tree is
+# built and joins one of the tree's leaves afterwards.
 set forwarded_port ""
 if {$::env(FORWARDED_CLOCK_PORT) ne ""} {
   set forwarded_port [$block findBTerm $::env(FORWARDED_CLOCK_PORT)]
@@ -82,11 +82,91 @@ if {$::env(FORWARDED_CLOCK_PORT) ne ""} {
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -no_inverters \
   -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 
-# Rejoin the forwarded clock port to the switch output
+# Take the forwarded clock from the tree near its port
+# Taken from the switch output, mem_clk led the port registers by the whole
+# tree, about 250 ps, and the memory inputs, whose minimum delay counts from
+# mem_clk, took some 1,600 hold cells. It is taken instead from the tree net
+# near the port whose arrival, plus the port buffer and its wire
+# (FORWARDED_CLOCK_LEAD), comes closest to the mean arrival at the registers,
+# so that it leaves together with the registers that launch and capture the
+# port.
 if {$forwarded_port ne ""} {
   $forwarded_port disconnect
   odb::dbNet_destroy $port_net
-  $forwarded_port connect [$root_driver getNet]
+
+  # Rename the root net, which carries the port's name
+  # Port buffering names the port's new net after the port, and would join
+  # it to the root net, which closes a loop through the tree.
+  set root_net [$root_driver getNet]
+  if {[$root_net getName] eq $::env(FORWARDED_CLOCK_PORT)} {
+    $root_net rename $::env(FORWARDED_CLOCK_PORT)_root
+  }
+
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  estimate_parasitics -placement
+
+  # Walk the tree through its buffers, noting each net's register clock pins
+  set tree_nets {}
+  set register_pins {}
+  set queue [list [$root_driver getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master in $::env(CTS_BUFFERS)} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+        lappend register_pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $register_pins] == 0} {
+    error "the tree from [[$root_driver getNet] getName] reaches no register"
+  }
+  set total 0.0
+  foreach pin $register_pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  set mean [expr {$total / [llength $register_pins]}]
+  set target [expr {$mean - $::env(FORWARDED_CLOCK_LEAD)}]
+
+  # Pick the net within reach of the port whose driver arrives nearest the target
+  set port_box [$forwarded_port getBBox]
+  set reach [expr {$::env(FORWARDED_CLOCK_REACH) * $dbu}]
+  set chosen ""
+  set chosen_arrival 0
+  foreach net $tree_nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - [$port_box xMin]) + abs($y - [$port_box yMin]) > $reach} {
+        continue
+      }
+      set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {$chosen eq "" || abs($arrival - $target) < abs($chosen_arrival - $target)} {
+        set chosen $net
+        set chosen_arrival $arrival
+      }
+    }
+  }
+  if {$chosen eq ""} {
+    error "no net of the tree lies within $::env(FORWARDED_CLOCK_REACH) um of $::env(FORWARDED_CLOCK_PORT)"
+  }
+  $forwarded_port connect $chosen
+  puts [format "Took %s from tree net %s, arriving at %.1f ps against a mean register arrival of %.1f ps" \
+    $::env(FORWARDED_CLOCK_PORT) [$chosen getName] $chosen_arrival $mean]
 }
 
 # Delay the partitions' shift clock
@@ -119,8 +199,7 @@ if {$::env(SHIFT_CLOCK_PINS) ne ""} {
 
 # Buffer the ports
 # Every port that switches needs a buffer of its own at sign-off. The clock
-# inputs have the tree's root buffers, and mem_clk gets its buffer from the
-# root net, so the forwarded clock still leaves ahead of the tree. Ports
+# inputs have the tree's root buffers, and mem_clk gets one on its leaf. Ports
 # wired straight to a partition pin get theirs in the rows of the south strip
 # under the partitions, where a level has them (BUFFER_PARTITION_PORTS);
 # without those rows they are left alone, because the buffers would be placed

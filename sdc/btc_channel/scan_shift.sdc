@@ -24,11 +24,21 @@ set_case_analysis 1 [get_ports {core_rst_n ch_rst_n}]
 
 source [file join [file dirname [info script]] common.sdc]
 
-# Time the pins on the tester clock
-set shift_inputs [get_ports {req_valid req_data* rsp_ready mem_cmd_ready mem_wdata_ready mem_rdata_valid mem_rdata_id* mem_rdata[*] mem_wdone mem_rate_ack scan_in*}]
-set shift_outputs [get_ports {req_ready rsp_valid rsp_data* mem_cmd_valid mem_cmd_write mem_cmd_id* mem_cmd_addr* mem_wdata_valid mem_wdata[*] mem_rate scan_out*}]
+# Time the core side and the chain ends on the tester clock
+set shift_inputs [get_ports {req_valid req_data* rsp_ready scan_in*}]
+set shift_outputs [get_ports {req_ready rsp_valid rsp_data* scan_out*}]
 set tester [at_mean_arrival scan_clk]
 set_input_delay {*}$tester -max 5000 $shift_inputs
 set_input_delay {*}$tester -min 0 $shift_inputs
 set_output_delay {*}$tester -max 5000 $shift_outputs
 set_output_delay {*}$tester -min 0 $shift_outputs
+
+# Time the memory port on the forwarded clock
+# The controller runs its side of the port on mem_clk in shift too, where mem_clk carries the tester clock, so the port counts from that pin as in the functional modes.
+set memory_inputs [get_ports {mem_cmd_ready mem_wdata_ready mem_rdata_valid mem_rdata_id* mem_rdata[*] mem_wdone mem_rate_ack}]
+set memory_outputs [get_ports {mem_cmd_valid mem_cmd_write mem_cmd_id* mem_cmd_addr* mem_wdata_valid mem_wdata[*] mem_rate}]
+set forwarded [at_mean_arrival ch_clk_out]
+set_input_delay {*}$forwarded -max 5000 $memory_inputs
+set_input_delay {*}$forwarded -min 0 $memory_inputs
+set_output_delay {*}$forwarded -max 5000 $memory_outputs
+set_output_delay {*}$forwarded -min 0 $memory_outputs
