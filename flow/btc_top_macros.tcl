@@ -21,6 +21,47 @@ foreach name $partitions step [list $gap $spine $gap 0] {
   place_macro -macro_name $name -location [list $x $partition_lly] -orientation R0 -exact
   set x [expr {$x + $partition_width + $step}]
 }
+
+# Cut the bottom row under each partition
+# The memory pins on M5 along the south edge hold the M5 straps off the
+# bottom VSS rail there, so that rail is fed only from the channels between
+# the partitions. Port buffers in that row dropped VSS by up to 4.7%, so the
+# row is left out where the pins lie.
+set block [ord::get_db_block]
+set cuts {}
+foreach name $partitions {
+  set box [[$block findInst $name] getBBox]
+  lappend cuts [list [$box xMin] [$box xMax]]
+}
+set cuts [lsort -integer -index 0 $cuts]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] != round($core_lly * $dbu)} {
+    continue
+  }
+  set row_name [$row getName]
+  set row_site [$row getSite]
+  set row_orient [$row getOrient]
+  set step [$row getSpacing]
+  set row_y [$row_box yMin]
+  set segments {}
+  set x [$row_box xMin]
+  foreach cut $cuts {
+    lappend segments $x [lindex $cut 0]
+    set x [lindex $cut 1]
+  }
+  lappend segments $x [$row_box xMax]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach {start end} $segments {
+    set sites [expr {($end - $start) / $step}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${row_name}_$index $row_site $start $row_y $row_orient HORIZONTAL $sites $step
+      incr index
+    }
+  }
+}
+
 set spine_llx [expr {$core_llx + 2 * $partition_width + $gap}]
 set spine_urx [expr {$spine_llx + $spine}]
 set spine_centre [expr {($spine_llx + $spine_urx) / 2.0}]
