@@ -104,12 +104,17 @@ controller K, which runs its side of the memory port on it. It carries
 rate change it stops for at most 10 ns and restarts at the new rate. No high
 or low phase is shorter than 468.75 ps.
 
-The clock leaves the switch ahead of the partition's clock tree, so it leads
-the partition's port registers by the tree's delay after the switch. The
-memory port budgets (375 ps at full rate and 500 ps at reduced rate) count
-from the mean clock arrival at those registers. Time the controller against
-the Liberty views of the macro, which carry the real arcs to and from
-``memK_clk``.
+The clock is taken from the partition's ``ch_clk`` tree, from the net near
+the memory port whose arrival, with the port buffer and its wire, comes
+closest to the mean clock arrival at the port registers. It therefore leaves
+the macro together with the registers that launch and capture the memory
+port, within a few tens of picoseconds, and not a whole tree's delay ahead of
+them. The memory port budgets (375 ps at full rate and 500 ps at reduced
+rate) count from the mean clock arrival at those registers, and the minimum
+delay on your side is 0 ps. That is all a controller can be held to: its
+outputs may change right after its own clock edge. Time the controller
+against the Liberty views of the macro, which carry the real arcs to and
+from ``memK_clk``.
 
 Clock figures at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -149,7 +154,7 @@ input or output delay. The minimum is 0 ps everywhere.
    * - ``memK_*``, from ``memK_clk``
      - 375 ps
      - 500 ps
-     - 5 ns, from ``scan_clk``
+     - 5 ns, from ``memK_clk``, which carries ``scan_clk`` in shift
    * - ``hostN_*``, ``devN_*``, from ``core_clk``
      - 450 ps
      - 450 ps
@@ -255,7 +260,7 @@ The macro has ``VDD`` and ``VSS`` straps on M7, running north-south over the
 whole strip. You feed the macro by dropping vias from your M8 straps onto
 every M7 strap that they cross. The analysis assumes M8 straps every 20 um,
 the first 10 um from the south edge, which gives six feeds along each of the
-57 M7 straps of each supply. With another pitch the static drop must
+113 M7 straps of each supply (one pair every 5.4 um). With another pitch the static drop must
 be analysed again.
 
 The static drop limit is 3% of the supply on each rail, counted from the M8

@@ -392,9 +392,13 @@ Inside a partition, M1 and M2 rails follow the cell rows, and M5 and M6 straps
 cross the whole core. The supply pins are the M6 straps. The SRAMs have their
 supply pins on M4 and are joined to the M5 straps over them.
 
-The top adds M7 straps, north-south only, over the whole strip. They drop
-onto the partitions' M6 pins where they cross them, and onto the top's own M5
-and M6 straps in the spine and the band. The top is fed where each M7 strap
+The top adds M7 straps, north-south only, over the whole strip, one pair
+every 5.4 um. They drop onto the partitions' M6 pins where they cross them,
+and onto the top's own M5 and M6 straps in the spine, the band and the south
+strip. At 10.8 um the top's worst drop, 1.99%, lay at the partitions' supply
+pins. The memory pins on M5 along the south edge hold the M5 straps off the
+bottom row's ``VSS`` rail under each partition, so that rail is fed only from
+the channels, and that row is left out of the rows there. The top is fed where each M7 strap
 crosses the chip's M8 straps. The Integration notes state the M8 pitch taken
 for the analysis.
 
