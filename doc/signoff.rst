@@ -24,6 +24,24 @@ Set ``SIGNOFF_CORES`` to change the cores that the command uses (8) and
 The top's flat checks read the netlists and parasitics that the two sign-off
 runs leave in ``build/signoff/``, so they run after both.
 
+ECO on the routed layout
+------------------------
+
+Late fixes are made by the ECO stage (``flow/eco.tcl``), which ``make`` runs
+on each level after routing and which saves its own database
+(``build/<level>/eco.odb``). It extracts the routed layout at SS and FF,
+repairs setup, hold, slew, capacitance and fanout misses in every mode that
+the flow times, routes the changed nets, routes again the nets of any router
+violation that is left, fills the rows and checks the routing once more.
+Only the nets that it changes are rerouted, so a late fix does not send the
+level back to placement. Its margins are ``ECO_SETUP_MARGIN`` and
+``ECO_HOLD_MARGIN`` (5 ps each) in the level's settings.
+
+The stage writes what it changed to ``build/<level>/reports/eco_changes.rpt``:
+the slack of each scene before (the routing stage's extraction) and after, and
+the cells that it added, removed and resized, by master. The final stage and
+every view read the ECO's database.
+
 Own checks
 ----------
 
