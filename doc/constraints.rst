@@ -249,7 +249,11 @@ is checked with no help from outside. Each port is driven by
      - ``scan_clk`` in shift
      - 5000
      - 10
-   * - every data port in ``scan_shift``
+   * - ``memK_*`` of channel K in ``scan_shift``
+     - ``ch_clk_outK``
+     - 5000
+     - 4
+   * - every other data port in ``scan_shift``
      - ``scan_clk``
      - 5000
      - 10
@@ -280,11 +284,65 @@ below, and ``signoff/btc_channel.toml`` lists them as the partition's limits.
      - 600
      - 600
      - 4
-   * - every data port in ``scan_shift``
+   * - ``mem_*``, ``scan_shift``
+     - ``ch_clk_out``
+     - 5000
+     - 5000
+     - 4
+   * - every other data port in ``scan_shift``
      - ``scan_clk``
      - 5000
      - 5000
      - 4
+
+In ``scan_shift`` the memory ports count from the forwarded clock as in the
+functional modes, because the controller runs its side of the port on
+``memK_clk``, which then carries ``scan_clk``.
+
+Forwarded clock and hold at the memory port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The minimum delay of the memory inputs stays 0 ps. A controller's outputs can
+change right after its own clock edge, so a larger minimum would ask it to
+hold them for part of the tree's delay, which its designer cannot promise.
+Hold is met on the partition's side instead, by taking ``mem_clk`` where the
+port registers are clocked.
+
+``mem_clk`` used to leave the switch ahead of the ``ch_clk`` tree, about
+250 ps at SS before the port registers, and every memory input then needed
+that lead as hold padding at FF. After the tree is built, the flow
+(``flow/cts.tcl``) now connects ``mem_clk`` to the tree net within 60 um of
+the port whose arrival, plus the port buffer and its wire (25 ps), comes
+closest to the mean clock arrival at the registers. The clock pins stand
+together at the centre of the south row, so the switch, the tree's root and
+the tap sit beside the memory port registers. In the sign-off runs of
+``525aac7`` and ``85b12a6`` (runs/closure.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - ``mem_clk`` from the switch
+     - ``mem_clk`` from the tree
+   * - hold cells, all
+     - 3,696 (271.8 um2)
+     - 1,753 (104.1 um2)
+   * - hold cells on the memory inputs
+     - 1,599
+     - 348
+   * - placed cells, cell area
+     - 22,365, 3,640.9 um2
+     - 20,360, 3,462.3 um2
+   * - power (sign-off workload)
+     - 34.5 mW
+     - 34.1 mW
+   * - setup and hold slack at sign-off
+     - +8.6 ps, +5.7 ps
+     - +41.5 ps, +9.2 ps
+
+The outputs now leave with their clock, so the top gives about one delay
+cell to each memory output bit (731 cells in all) to keep 10 ps of hold
+against ``memK_clk``.
 
 The memory pins of partition K lie directly above the top's ``memK_*``
 ports, so the wire between them is a few micrometres long. What the top adds

@@ -37,7 +37,7 @@ document, and the pins lie on the edges below.
      - controller K
      - ``memK_clk``
    * - ``memK_hi_clk``, ``memK_lo_clk``
-     - south, under partition K
+     - south, in the middle of channel K's pins, beside ``memK_clk``
      - the memory PLL
      - 1066.7 MHz, 800 MHz
    * - ``reg_*``

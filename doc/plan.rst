@@ -161,11 +161,19 @@ through a two-stage timed synchroniser and selects full rate through the same
 enable handshake, so a reset can never cut a phase. ``core_rst_n`` does not
 reach the switch.
 
-The forwarded clock is taken from the switch output, ahead of the clock tree.
-The memory port budgets count from the mean arrival of ``ch_clk`` at the port
-registers, so the forwarded clock leads those registers by the tree's delay
-after the switch. The chip team times the controller against the block's
-Liberty views, which hold the real arcs.
+The forwarded clock is taken from the ``ch_clk`` tree, at the net near the
+memory port whose arrival, with the port buffer, comes closest to the mean
+arrival at the port registers. The memory port budgets count from that mean
+arrival, and the minimum delay on the controller's side stays 0 ps, because
+a controller cannot hold its outputs past its own clock edge. Taken from the
+switch output instead, the clock led the port registers by about 250 ps, and
+each partition needed 1,599 hold cells on its memory inputs. From the tree
+they need 348, and the partition's setup slack at sign-off rose from +8.6 to
++41.5 ps (Constraints notes, Forwarded clock and hold at the memory port).
+The clock pins stand together at the centre of the south row, beside the
+switch and the port registers, which also shortens the ``ch_clk`` trunk.
+The chip team times the controller against the block's Liberty views, which
+hold the real arcs.
 
 Test clock muxes
 ~~~~~~~~~~~~~~~~
@@ -369,7 +377,8 @@ Pin placement
        ``scan_*`` (106)
      - M5
    * - partition
-     - south, centred, in port order
+     - south, centred, in port order, with ``mem_hi_clk``, ``mem_lo_clk``
+       and ``mem_clk`` together in the middle
      - ``mem_*`` (558)
      - M5
    * - top
