@@ -5,7 +5,7 @@ THREADS ?= 5
 # Synthesis
 SYNTH_VERSION = gatesyn --version
 SYNTH = gatesyn --run-record $(RESULTS_DIR)/synth.run.json $(TOOLS_DIR)/synth.tcl
-SYNTH_SCRIPTS = $(TOOLS_DIR)/synth.tcl
+SYNTH_SCRIPTS = $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/synth_setup.tcl
 UNIT_CELLS = gatesyn $(TOOLS_DIR)/unit_cells.tcl
 
 # Place and route

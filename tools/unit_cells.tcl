@@ -8,31 +8,8 @@ set folder $::env(RESULTS_DIR)/units
 file mkdir $folder
 set_thread_count $::env(THREADS)
 
-# Read the slow corner, macros last
-foreach lib $::env(LIB_SS) {
-  read_liberty $lib
-}
-foreach lib $::env(MACRO_LIB) {
-  read_liberty $lib
-}
-foreach master $::env(PARTITION_MASTERS) {
-  read_liberty $::env(PARTITION_VIEWS)/${master}_SS.lib
-}
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF)] {
-  read_lef $lef
-}
-foreach master $::env(PARTITION_MASTERS) {
-  read_lef $::env(PARTITION_VIEWS)/$master.lef
-}
-flow_source $::env(SET_RC_TCL)
-
-# Use the settings of the level's synthesis
-set_dont_use $::env(DONT_USE_CELLS)
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity
-set_layout_estimate -no_port_buffers
+# Read the libraries and use the rules of the level's synthesis
+source $::env(TOOLS_DIR)/synth_setup.tcl
 
 # Keep the units
 set_keep_hierarchy $::env(UNIT_MODULES)
