@@ -467,8 +467,9 @@ Cells by unit
 
 Synthesis flattens each level, so the units' shares come from a second run
 with the units kept as modules (``make unit-cells``). Its kept borders stop
-some optimisation, so its totals, 17,667 and 29,710 cells, lie 10% and 4%
-over the flat netlists. Clock, hold and port buffers are added in layout and
+some optimisation, so its totals, 17,667 and 29,791 cells, lie 10% and 4%
+over the flat netlists (``make unit-cells`` at ``85b12a6``; the top's figures
+move by a few cells with the partition's timing views). Clock, hold and port buffers are added in layout and
 are not in these figures.
 
 .. list-table:: Partition (``PARKED_LOOKUPS`` 48)
@@ -509,34 +510,34 @@ are not in these figures.
      - Cells
      - Registers
    * - queue FIFOs of the routers and reorder buffers (``btc_head_fifo``)
-     - 7,086
+     - 7,103
      - 3,334
    * - host response queues (``btc_host_response``, two)
-     - 6,521
+     - 6,547
      - 1,672
    * - event counters (``btc_event_counter``)
-     - 5,637
+     - 5,610
      - 1,088
    * - reorder buffers (``btc_reorder_buffer``, two)
-     - 2,904
+     - 2,896
      - 634
    * - ingress lanes (``btc_ingress_lane``, four)
-     - 2,819
+     - 2,830
      - 688
    * - register file
-     - 1,497
+     - 1,533
      - 272
    * - request and response routers, arbiters
-     - 1,533
+     - 1,542
      - 255
    * - register port and command source
-     - 956
+     - 960
      - 214
    * - flip queue (``btc_flop_fifo``, in the command source)
-     - 719
+     - 731
      - 413
    * - test clock muxes, reset synchronisers, top's own logic
-     - 38
+     - 39
      - 4
 
 Timing must close at SS (0.63 V, 100 C) with 5% on-chip variation on cells
