@@ -463,7 +463,11 @@ module btc_top_tb;
       foreach (host_table[lane][int'(tag)][index]) begin
         request_t candidate = host_table[lane][int'(tag)][index];
         bit fits = status == candidate.status && opcode == candidate.opcode;
-        if (candidate.status != 1) fits &= reference_allows(candidate.page, candidate.low, bias);
+        if (candidate.status != 1) begin
+          fits &= reference_allows(candidate.page, candidate.low, bias);
+          // A request that was the only one to touch its line cannot hit
+          fits &= miss || line_touch[int'(candidate.page[23:9])] != 1;
+        end
         if (fits) begin
           pick = index;
           break;
