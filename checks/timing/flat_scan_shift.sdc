@@ -33,11 +33,22 @@ source [file join [file dirname [info script]] flat_common.sdc]
 # Load the output pins
 set_load 10.0 [all_outputs]
 
-# Time the pins on the tester clock
-set shift_inputs [get_ports {host*_req_valid host*_req_data* host*_rsp_ready dev*_req_valid dev*_req_data* dev*_rsp_ready mem*_cmd_ready mem*_wdata_ready mem*_rdata_valid mem*_rdata_id* mem*_rdata[*] mem*_wdone mem*_rate_ack reg_req reg_write reg_addr* reg_wdata* scan_in*}]
-set shift_outputs [get_ports {host*_req_ready host*_rsp_valid host*_rsp_data* dev*_req_ready dev*_rsp_valid dev*_rsp_data* mem*_cmd_valid mem*_cmd_write mem*_cmd_id* mem*_cmd_addr* mem*_wdata_valid mem*_wdata[*] mem*_rate reg_ack reg_rdata* reg_error scan_out*}]
+# Time the lanes, the register port and the chain ends on the tester clock
+set shift_inputs [get_ports {host*_req_valid host*_req_data* host*_rsp_ready dev*_req_valid dev*_req_data* dev*_rsp_ready reg_req reg_write reg_addr* reg_wdata* scan_in*}]
+set shift_outputs [get_ports {host*_req_ready host*_rsp_valid host*_rsp_data* dev*_req_ready dev*_rsp_valid dev*_rsp_data* reg_ack reg_rdata* reg_error scan_out*}]
 set tester [at_mean_arrival scan_clk]
 set_input_delay {*}$tester -max 5000 $shift_inputs
 set_input_delay {*}$tester -min 0 $shift_inputs
 set_output_delay {*}$tester -max 5000 $shift_outputs
 set_output_delay {*}$tester -min 0 $shift_outputs
+
+# Time the memory ports on their forwarded clocks, as the top's shift constraints do
+foreach channel {0 1 2 3} {
+  set memory_inputs [get_ports "mem${channel}_cmd_ready mem${channel}_wdata_ready mem${channel}_rdata_valid mem${channel}_rdata_id* mem${channel}_rdata\[*\] mem${channel}_wdone mem${channel}_rate_ack"]
+  set memory_outputs [get_ports "mem${channel}_cmd_valid mem${channel}_cmd_write mem${channel}_cmd_id* mem${channel}_cmd_addr* mem${channel}_wdata_valid mem${channel}_wdata\[*\] mem${channel}_rate"]
+  set forwarded [at_mean_arrival ch_clk_out$channel]
+  set_input_delay {*}$forwarded -max 5000 $memory_inputs
+  set_input_delay {*}$forwarded -min 0 $memory_inputs
+  set_output_delay {*}$forwarded -max 5000 $memory_outputs
+  set_output_delay {*}$forwarded -min 0 $memory_outputs
+}
