@@ -654,9 +654,14 @@ following reading.
   and write-backs on every base written since, because a fill issued before
   the set-base may reach the port after one issued behind it.
 * A host answer whose tag stands for several outstanding requests is paired
-  with the first of them whose status, opcode and bias window it fits. Tags
-  are reused only on one channel at a time, so that the channel counters stay
-  exact.
+  with the first of them whose status, opcode and bias window it fits, and
+  which could have hit if the answer is a hit (a request that was the only
+  one to touch its line cannot). Tags are reused only on one channel at a
+  time, so that the channel counters stay exact. Without the hit condition
+  the run ``errors`` failed on the routed netlist at sign-off (seeds 1 and 2
+  and the all-ones start, ``make signoff`` at ``85b12a6``), where a hit came
+  back ahead of a first-touch miss with the same tag and was paired with the
+  miss. The design's answer was one that the specification allows.
 * A write of ``ERROR`` under traffic is checked only through the bits that
   events after the write must set again, because an event in the cycle of
   the write cannot be placed from the ports.
