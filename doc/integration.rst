@@ -120,7 +120,7 @@ Clock figures at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These figures come from the clock tree check of the whole hierarchy in the
-``make signoff`` run at ``525aac7``, at SS with 5% OCV.
+``make signoff`` run at ``54d33af``, at SS with 5% OCV.
 
 .. list-table::
    :header-rows: 1
@@ -130,12 +130,12 @@ These figures come from the clock tree check of the whole hierarchy in the
      - Skew
      - Limit
    * - ``ch_clk`` of each partition, from ``memK_hi_clk`` or ``memK_lo_clk``
-     - 347.1 ps (full rate), 346.5 ps (reduced)
-     - 38.4 ps
+     - 306.9 ps (full rate), 307.6 ps (reduced)
+     - 34.1 ps
      - 350 ps, 80 ps
    * - ``core_clk`` over the whole hierarchy
-     - 451.1 ps
-     - 45.0 ps
+     - 488.9 ps
+     - 47.8 ps
      - 600 ps, 100 ps
 
 Port budgets by mode
@@ -308,12 +308,13 @@ views-check`` reads each view back into the router and the timer.
      - ``DESIGN.pins``, each edge's pins in order along it
      - placing the macro and its neighbours
 
-The top timed on the partition's per-mode views differs from the top's
-sign-off by up to 42.6 ps of setup slack (``func_reduced`` at SS) and 21 ps
-of hold slack (``scan_shift`` at FF), more than the check's 10 ps tolerance,
-so ``make views-check`` fails and the per-mode views are not yet signed off
-for timing. The all-mode view and the flat timing of the whole hierarchy are
-what the sign-off figures rest on.
+The top timed on the partition's per-mode views agrees with the top's
+sign-off within 1 ps in both functional modes. In ``scan_shift`` at SS its
+setup slack is 383.2 ps against 395.8 ps at sign-off, 12.6 ps apart, more
+than the check's 10 ps tolerance, so ``make views-check`` fails and the
+``scan_shift`` view is not yet signed off for timing. The all-mode view and
+the flat timing of the whole hierarchy are what the sign-off figures rest
+on.
 
 Known limitations
 -----------------

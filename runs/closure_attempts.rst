@@ -96,5 +96,9 @@ on one band edge. With M7 every 5.4 um and M2 at 0.2 the top routed clean
 sign-off of that layout was stopped after ``ir`` failed, so its other checks
 were not all run.
 
-Not done: the strip's supply under the new clock pins, a pin-access fix at
-the top SRAM's edge, and a whole sign-off of the combination.
+Not done in these runs: the strip's supply under the new clock pins, a
+pin-access fix at the top SRAM's edge, and a whole sign-off of the
+combination. The strip's supply was found and mended afterwards, and the
+combination then signed off with M7 every 5.4 um (Closure of the margins, the
+memory port's hold and the ECO stage). The pin-access fix was not needed
+there.

@@ -207,3 +207,58 @@ are in the files beside this one.
      - 3 at ``u_ingress_host0``
      - n/a
      - Forwarded clock from the tree, and the top's grid
+   * - ECO stage on the ``525aac7`` partition
+     - ``06bdba1``
+     - partition
+     - final
+     - -9.2 -> +5.6 ps
+     - -70.5 -> 0
+     - -1.6 -> +2.2 ps (flow, FF shift)
+     - 0
+     - 0 router
+     - 226 cells added, 88 resized
+     - Closure of the margins, the memory port's hold and the ECO stage
+   * - ``mem_clk`` from the tree, clock pins at the east end
+     - working copy
+     - partition
+     - final
+     - +38.5 ps (flow)
+     - 0
+     - +10.1 ps (flow, FF)
+     - 0
+     - 0 router
+     - ``ch_clk`` latency 316 ps rise (285 ps with centred pins)
+     - Closure of the margins, the memory port's hold and the ECO stage
+   * - M7 every 5.4 um, bottom row under the partitions cut
+     - working copy
+     - top
+     - final, ``ir`` only
+     - +30.0 ps (flow)
+     - 0
+     - +8.6 ps (flow, FF)
+     - 0
+     - 0 router
+     - IR drop 1.03% (4.70% without the cut)
+     - Closure of the margins, the memory port's hold and the ECO stage
+   * - make signoff, clean checkout
+     - ``85b12a6``
+     - both
+     - partition SIGNOFF PASS, top SIGNOFF FAIL (``gatesim``, bench pairing)
+     - +41.5 ps, +33.1 ps
+     - 0
+     - +9.2 ps, +9.4 ps
+     - 0
+     - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
+     - 20,360 and 41,115 placed
+     - Closure of the margins, the memory port's hold and the ECO stage
+   * - make signoff, clean checkout
+     - ``54d33af``
+     - both
+     - partition SIGNOFF PASS, top SIGNOFF OPEN (``drc`` only)
+     - +41.5 ps, +33.1 ps
+     - 0
+     - +9.2 ps, +9.4 ps
+     - 0
+     - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
+     - 20,360 and 41,115 placed
+     - Closure of the margins, the memory port's hold and the ECO stage

@@ -1,0 +1,188 @@
+Closure of the margins, the memory port's hold and the ECO stage
+================================================================
+
+These runs start from the whole sign-off at ``525aac7`` (Whole sign-off at the
+outline goals), whose layout met every limit but left thin margins: top IR
+drop 1.99% against its 2.0% share, flat ``ch_clk`` insertion 347 ps against
+350 ps, partition setup +8.6 ps, and 1,599 hold cells on each partition's
+memory inputs. Layouts were judged on copies of the flow, with
+``signoff run --only ir`` between layouts, before the changes went into the
+flow and ``make signoff`` ran from clean checkouts.
+
+ECO stage
+---------
+
+The repair on extracted wires that routing used to end with moved into a
+stage of its own (``flow/eco.tcl``, ``eco.odb``), which also routes again the
+nets of any router violation and fills the rows. On the ``525aac7`` partition
+it mended the setup miss that routing left::
+
+   route SS: worst setup slack -9.2 ps, total negative slack -70.5 ps, worst hold slack 39.3 ps
+   route scan_shift_FF: worst setup slack 463.8 ps, total negative slack 0.0 ps, worst hold slack -1.6 ps
+   eco SS: worst setup slack 5.6 ps, total negative slack 0.0 ps, worst hold slack 39.3 ps
+   eco scan_shift_FF: worst setup slack 463.9 ps, total negative slack 0.0 ps, worst hold slack 2.2 ps
+   Cells added: 226 (218 HB1xp67, 3 HB2xp67, 2 HB3xp67, 1 HB4xp67, 2 BUFx2)
+   Cells resized: 88 (buffers and delay cells, 25 of them to LVT)
+
+A first version extracted the layout itself before calling the repair. The
+repair then undid its own rounds ("timed in full, it ended worse than it
+began") and left -8.9 ps, so the stage lets the repair extract. On the final
+layouts below, routing left no miss at either level, and the stage changed
+no cell (``reports/eco_changes.rpt``: 0 added, 0 removed, 0 resized).
+
+Hold padding at the memory port
+-------------------------------
+
+The cause and the first attempt are in Forwarded clock from the tree, and the
+top's grid. The fix that landed is that attempt's partition: ``mem_clk``
+taken from the tree net near the port registers, the three clock pins
+together at the centre of the south row, and the memory ports timed from the
+forwarded clock in ``scan_shift`` too. A second variant kept the clock pins
+at the east end and took ``mem_clk`` from a tree net within 80 um. Its setup
+and hold were as good (flow +38.5 ps, +10.1 ps), but the ``ch_clk`` latency
+stayed at 316 ps rise and 354 ps fall against 285 ps and 334 ps with the pins
+in the middle, because the switch and the tree's root stay at the east edge,
+so the centred pins were kept.
+
+``flow/hold_report.tcl`` on the routed databases of ``85b12a6``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold cells
+     - ``525aac7``
+     - ``85b12a6``
+   * - partition, all
+     - 3,696 (271.8 um2)
+     - 1,753 (104.1 um2)
+   * - partition, memory inputs
+     - 1,599
+     - 348
+   * - partition, scan links in the pipeline
+     - 1,732
+     - 1,285
+   * - top, all
+     - 4,605
+     - 4,644 (299.6 um2)
+   * - top, scan links
+     - about 2,700
+     - 2,500
+   * - top, memory ports
+     - none of note
+     - 731, about one on each ``memK_wdata`` bit
+
+The top's new memory-port cells come from the outputs, which now leave with
+their clock: at FF ``u_channel0/mem_wdata[10]`` arrives 220 ps after
+``mem0_hi_clk`` against ``memK_clk`` at 198 ps, and one HB1 cell gives the
+10 ps margin. Over the four partitions and the top the hold cells fell from
+19,389 to 11,656.
+
+The top's IR drop
+-----------------
+
+With M7 straps every 5.4 um the drop at the partitions' pins halved, but the
+first attempt's ``VSS`` drop of 4.7% in the south strip remained to explain.
+The IR map of a top with the unchanged partition (clock pins at the east end)
+showed the same spot, smaller: 7.3 mV along the bottom row (y = 0) under each
+partition, rising towards the middle, against 0.6 mV one row up. In the DEF
+the ``VSS`` M5 straps under the partitions start at y = 0.369 um, because the
+memory pins on M5 along the south edge hold them off, so the bottom ``VSS``
+rail has no via to them and is fed only from the channels, 119 um apart. The
+centred clock pins put the clock ports' buffers in the middle of that rail,
+hence 32.9 mV. The floorplan now cuts the bottom row under each partition
+(``flow/btc_top_macros.tcl``); rows 1 and up use rails that the straps reach.
+With that cut, M2's global-route reserve at 0.2 left one gcell edge at the
+north-east corner of channel 0 a track short, and 0.15 routed clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, ``signoff run --only ir``
+     - Worst drop
+     - Where
+   * - ``525aac7`` (M7 every 10.8 um)
+     - 13.9 mV, 1.99%
+     - ``VDD`` at the partitions' supply pins
+   * - M7 every 5.4 um, pins at the east end
+     - 7.3 mV, 1.04%
+     - ``VSS``, bottom row under partition 0
+   * - M7 every 5.4 um, centred pins
+     - 32.9 mV, 4.70%
+     - ``VSS``, bottom row under partitions 1 and 3
+   * - the same with the bottom row cut
+     - 7.2 mV, 1.03%
+     - ``VSS`` and ``VDD`` at the spine's SRAMs
+
+The whole sign-off reads 1.31% (9.2 mV) on the same layout, because it takes
+its activity from the bench's workload.
+
+Whole sign-off at ``85b12a6``
+-----------------------------
+
+``make signoff`` from a clean checkout, eight threads: the partition was
+laid out in 91 s and the top in 167 s. The partition passed; the top failed
+on one item besides the ``tool:`` row::
+
+   FAIL  gatesim      23 of 24 items passed, 1263 s
+           fail final/test=errors: fails from seed1, seed2, ones: BENCH FAIL
+   [13524.500 ns] ERROR: host1 page 0x27b58d tag 0x0650: hit on a line that no request had fetched
+
+The run ``errors`` reuses host tags while they are outstanding, which the
+specification allows, with answers in any order. The bench paired a hit with
+the first outstanding request of that tag, a first-touch miss. The RTL runs had
+not met that order. The bench now
+pairs a hit only with a request that could hit (``75f3694``).
+
+``flat_timing`` failed in ``scan_shift`` with hold -138.7 ps at FF on 1,184
+memory inputs, because its constraints still timed the memory ports from the
+tester clock, which the top's shift constraints no longer do. With the same
+rule as the top's (``54d33af``) it passed on that run's files: setup
++31.8 ps, hold +9.2 ps. Every other own check and broken copy passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``525aac7``
+     - ``85b12a6``
+     - Held to (Design plan)
+   * - partition setup, hold
+     - +8.6 ps, +5.7 ps
+     - +41.5 ps, +9.2 ps
+     - +20 ps, +4 ps
+   * - top setup, hold
+     - +27.1 ps, +4.2 ps
+     - +33.1 ps, +9.4 ps
+     - +20 ps, +4 ps
+   * - flat setup, hold
+     - +27.1 ps, +5.2 ps
+     - +31.8 ps, +9.2 ps
+     - no negative slack
+   * - partition IR drop
+     - 0.52%
+     - 0.72%
+     - 0.9%
+   * - top IR drop
+     - 1.99%
+     - 1.31%
+     - 1.8%
+   * - ``ch_clk`` insertion and skew, flat, SS
+     - 347.1 ps, 38.4 ps
+     - 306.9 ps, 34.1 ps
+     - 330 ps, 80 ps
+   * - ``core_clk`` insertion and skew, flat, SS
+     - 451.1 ps, 45.0 ps
+     - 488.9 ps, 47.8 ps
+     - 600 ps, 100 ps
+   * - power, partition and top
+     - 34.5 mW, 190.6 mW
+     - 34.1 mW, 188.8 mW
+     -
+   * - placed cells, partition and top
+     - 22,365 and 40,676
+     - 20,360 and 41,115
+     -
+   * - top ``M4.W.3`` markers, all inside nested SRAMs
+     - 1,575
+     - 1,913
+     - ``tool:`` row
