@@ -2,19 +2,19 @@ name,figure,value
 btc_channel,bench_lookups_per_ch_cycle,1
 btc_channel,bench_lookups_per_ns_full_rate,1
 btc_channel,bench_min_mem_clk_phase_ps,468.75
-btc_channel,cell_area_um2,3640.89
+btc_channel,cell_area_um2,3462.27
 btc_channel,core_area_um2,12186.2
 btc_channel,die_area_um2,12426.4
 btc_channel,excepted_endpoints,338
 btc_channel,exceptions,23
-btc_channel,hold_slack_ns,0.005679
+btc_channel,hold_slack_ns,0.009233
 btc_channel,max_delays_ns,1.8
 btc_channel,period_ns,0.9375
-btc_channel,power_mw,34.5118
-btc_channel,setup_slack_ns,0.008586
+btc_channel,power_mw,34.1331
+btc_channel,setup_slack_ns,0.04148
 btc_channel,synth_cells,16095
 btc_channel,timed_endpoints,34826
-btc_channel,wire_length_um,184011
+btc_channel,wire_length_um,179547
 btc_top,bench_cycles,11775
 btc_top,bench_lookups_per_ns,4
 btc_top,bench_lookups_per_ns_random,3.595
@@ -23,16 +23,16 @@ btc_top,bench_memclk_min_phase_ps,468.75
 btc_top,bench_miss_rate_pct,0
 btc_top,bench_miss_rate_random_pct,0
 btc_top,bench_miss_rate_reduced_pct,0
-btc_top,cell_area_um2,6254.03
+btc_top,cell_area_um2,6287.96
 btc_top,core_area_um2,74375.5
 btc_top,die_area_um2,75142.5
 btc_top,excepted_endpoints,1214
 btc_top,exceptions,30
-btc_top,hold_slack_ns,0.004153
+btc_top,hold_slack_ns,0.00943
 btc_top,max_delays_ns,5.85
 btc_top,period_ns,1
-btc_top,power_mw,190.594
-btc_top,setup_slack_ns,0.027103
-btc_top,synth_cells,28507
+btc_top,power_mw,188.799
+btc_top,setup_slack_ns,0.033105
+btc_top,synth_cells,28578
 btc_top,timed_endpoints,61075
-btc_top,wire_length_um,356599
+btc_top,wire_length_um,388421
