@@ -312,7 +312,10 @@ The top timed on the partition's per-mode views agrees with the top's
 sign-off within 1 ps in both functional modes. In ``scan_shift`` at SS its
 setup slack is 383.2 ps against 395.8 ps at sign-off, 12.6 ps apart, more
 than the check's 10 ps tolerance, so ``make views-check`` fails and the
-``scan_shift`` view is not yet signed off for timing. The all-mode view and
+``scan_shift`` view is not yet signed off for timing. That worst path is the
+top's own register-port ``set_max_delay``, on which the views' extraction
+reads 12.6 ps more delay than sign-off's, so the SPEF views carry that
+difference on long top-level wires. The all-mode view and
 the flat timing of the whole hierarchy are what the sign-off figures rest
 on.
 

@@ -186,3 +186,37 @@ rule as the top's (``54d33af``) it passed on that run's files: setup
      - 1,575
      - 1,913
      - ``tool:`` row
+
+Whole sign-off at ``54d33af``
+-----------------------------
+
+``make signoff`` from a clean checkout of ``54d33af``, with the bench and
+flat-timing fixes, rebuilt the same layouts (partition 91 s, top 149 s) and
+gave the same figures as the table above. 21 of its 22 steps passed. The
+one that failed is the top's sign-off step, which counts only SIGNOFF PASS::
+
+   OPEN  drc          3 of 4 items passed, 1863 s
+           fail rule/M4.W.3: 1913 of 'M4 vertical width may not be an even
+           integer multiple of its minimum width' at (205.16, 105.10) in btc_top ...
+   SIGNOFF OPEN btc_top (not signed off): 28 passed; open: drc; not applicable:
+   frozen, antenna, rebuilt, faults, record
+
+``gatesim`` passed with the bench's pairing rule. ``make drc-markers-check``
+found all 1,913 markers inside nested SRAMs and no other judged rule, so the
+``tool:`` row stays true. Flat timing passed in every mode (setup +31.8 ps,
+hold +9.2 ps), and the clock tree check gave ``ch_clk`` 306.9 ps and 34.1 ps,
+``core_clk`` 488.9 ps and 47.8 ps. Every own check's broken copy failed as
+it must.
+
+``make views`` built every view from that layout, and ``make views-check``
+read them all back. The top timed on the partition's per-mode models agreed
+with sign-off within 1 ps in both functional modes, where the ``525aac7``
+layout was 42.6 ps apart, but ``scan_shift`` at SS stayed 12.6 ps apart
+(383.2 ps against 395.8 ps of setup slack), over the 10 ps tolerance, so the
+check fails. The worst ``scan_shift`` path at SS is the top's own
+850 ps ``set_max_delay`` from ``u_register_port.access_address[3]`` to
+``u_register_file.held_counter[20]``, which no partition model touches: the
+views' parasitics (the flow's extraction, written to SPEF) give it 434.3 ps
+of delay, 12.6 ps more than sign-off's own extraction reads. The check was
+not changed. That run was made on the ``85b12a6`` build, whose layouts and
+sign-off figures are the same.
