@@ -220,3 +220,21 @@ views' parasitics (the flow's extraction, written to SPEF) give it 434.3 ps
 of delay, 12.6 ps more than sign-off's own extraction reads. The check was
 not changed. That run was made on the ``85b12a6`` build, whose layouts and
 sign-off figures are the same.
+
+Release runs
+------------
+
+``signoff run --release`` on the ``54d33af`` build, one level at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+   * - ``btc_channel``
+     - SIGNOFF PASS, 29 checks
+   * - ``btc_top``
+     - SIGNOFF FAIL, 29 checks pass, ``drc`` fails on the 1,913 ``M4.W.3``
+       markers, since a release admits no pending row
+
+Release 1.0 is therefore not declared.
