@@ -10,6 +10,10 @@
 #   DESIGN.pins                   pin order along each edge
 VIEWS_MODES = func_full func_reduced scan_shift
 
+# Extraction of the hand-off parasitics
+# OpenROAD's extraction, from the final DEF, is the one that sign-off reads.
+VIEWS_EXTRACT = openroad -threads $(THREADS) -no_splash -exit
+
 .PHONY: views
 views: channel-views top-views
 
@@ -39,9 +43,9 @@ level-views: level-final
 	@for corner in $(CORNERS); do \
 	  VIEWS_CORNER=$$corner $(STAGE) views_spef_$$corner $(VIEWS_STAMPS)/spef_$$corner.stamp \
 	    $(VIEWS_DIR)/$(DESIGN)_$$corner.spef \
-	    --in $(RESULTS_DIR)/final.stamp $(FLOW_DIR)/views/spef.tcl \
+	    --in $(RESULTS_DIR)/final.stamp $(FLOW_DIR)/views/spef.tcl $(PARTITION_INPUTS) \
 	    --var corner=$$corner \
-	    -- $(PNR) $(FLOW_DIR)/views/spef.tcl || exit 1; \
+	    -- $(VIEWS_EXTRACT) $(FLOW_DIR)/views/spef.tcl || exit 1; \
 	done
 	@for mode in $(VIEWS_MODES); do \
 	  for corner in $(CORNERS); do \
