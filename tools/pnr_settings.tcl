@@ -28,3 +28,11 @@ proc repair_extracted_timing {rules setup_margin hold_margin route_seconds} {
     -extract_args [list -ext_model_file $rules] -skip_antennas \
     -route_args [list -droute_time_limit $route_seconds]
 }
+
+# Have the routed design take on a changed netlist
+# The cells and wires that still serve stay. New cells are placed beside
+# the cells that they connect to and routed globally, and timing is left to
+# the repair on extracted wires that follows.
+proc take_changed_netlist {netlist} {
+  update_layout -skip_repair $netlist
+}
