@@ -261,6 +261,9 @@ endif
 # Hand-off views of both levels
 include $(FLOW_DIR)/views.mk
 
+# Set-base invalidation, an ECO on the frozen layouts
+include $(ROOT)/eco/base_invalidate/eco.mk
+
 # Read the views back and time the top on the partition's per-mode models
 .PHONY: views-check views-check-bad
 views-check:

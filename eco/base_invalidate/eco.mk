@@ -1,0 +1,84 @@
+# Set-base invalidation by ECO
+# The frozen RTL, scripts and layouts stay as they are. The patch is applied
+# to a copy of the RTL, the copy is synthesised, and the routed partition
+# takes on the new netlist. The top's layout is unchanged and merges the
+# changed partition's GDS.
+
+ECO_NAME := base_invalidate
+ECO_FOLDER := $(ROOT)/eco/$(ECO_NAME)
+ECO_BUILD := $(ROOT)/build/$(ECO_NAME)
+ECO_RTL := $(ECO_BUILD)/rtl
+ECO_CHANNEL := $(ECO_BUILD)/btc_channel
+ECO_TOP := $(ECO_BUILD)/btc_top
+ECO_CHANNEL_RTL = $(sort $(wildcard $(ECO_RTL)/common/*.sv)) $(sort $(wildcard $(ECO_RTL)/channel/*.sv))
+
+.PHONY: eco-base-invalidate eco-base-invalidate-signoff
+eco-base-invalidate: top-final
+	@mkdir -p $(ECO_BUILD)
+	@$(STAGE) eco_rtl $(ECO_BUILD)/rtl.stamp $(ECO_RTL)/channel/lookup_pipeline.sv \
+	  --in $(ECO_FOLDER)/rtl.patch $(sort $(wildcard $(ROOT)/rtl/*/*.sv)) \
+	  -- bash -c 'rm -rf $(ECO_RTL) && cp -r $(ROOT)/rtl $(ECO_RTL) && patch -s -p1 -d $(ECO_BUILD) < $(ECO_FOLDER)/rtl.patch'
+	@$(MAKE) --no-print-directory LEVEL=btc_channel RESULTS_DIR=$(ECO_CHANNEL) \
+	  RTL_FILES="$(ECO_CHANNEL_RTL)" eco-channel
+	@$(MAKE) --no-print-directory LEVEL=btc_top RESULTS_DIR=$(ECO_TOP) eco-top
+
+# Both levels' sign-off runs of the change
+eco-base-invalidate-signoff: eco-base-invalidate
+	@signoff run signoff/btc_channel_$(ECO_NAME).toml
+	@signoff run signoff/btc_top_$(ECO_NAME).toml
+
+ifneq ($(LEVEL),)
+FROZEN_DIR = $(ROOT)/build/$(LEVEL)
+ECO_LATE_INPUTS = $(LATE_INPUTS) $(ECO_FOLDER)/layout.tcl $(ECO_FOLDER)/target.tcl $(ECO_FOLDER)/registers.tcl
+export ECO_DIR = $(RESULTS_DIR)
+export ECO_START_ODB = $(FROZEN_DIR)/final.odb
+export ECO_CHAINS = $(FROZEN_DIR)/scan/chains.txt
+export ECO_OLD_GATE = u_pipeline.u_base_gate.u_icg
+export ECO_NEW_GATE = u_pipeline.u_base_take_gate.u_icg
+
+.PHONY: eco-channel eco-top
+eco-channel:
+	@mkdir -p $(RESULTS_DIR)
+	@$(STAGE) synth $(RESULTS_DIR)/synth.stamp $(RESULTS_DIR)/synth.v \
+	  --in $(RTL_FILES) $(SDC_INPUTS) $(SYNTH_SCRIPTS) $(STAGE) \
+	  -- $(SYNTH)
+	@grep -E '^(cells|registers|area|worst slack)' $(RESULTS_DIR)/synth_results.txt | sed 's/^/   /'
+	@$(STAGE) frozen_registers $(RESULTS_DIR)/registers.stamp $(RESULTS_DIR)/frozen_registers.tcl \
+	  --in $(FROZEN_DIR)/final.stamp $(ECO_FOLDER)/registers.tcl $(COMMON_INPUTS) \
+	  -- $(PNR) $(ECO_FOLDER)/registers.tcl
+	@$(STAGE) target $(RESULTS_DIR)/target.stamp $(RESULTS_DIR)/target.v \
+	  --in $(RESULTS_DIR)/synth.stamp $(RESULTS_DIR)/registers.stamp $(FROZEN_DIR)/final.stamp \
+	    $(ECO_FOLDER)/target.tcl $(COMMON_INPUTS) \
+	  -- $(PNR) $(ECO_FOLDER)/target.tcl
+	@$(STAGE) start $(RESULTS_DIR)/start.stamp $(RESULTS_DIR)/start.odb \
+	  --in $(FROZEN_DIR)/final.stamp \
+	  -- cp $(FROZEN_DIR)/final.odb $(RESULTS_DIR)/start.odb
+	@$(STAGE) final $(RESULTS_DIR)/final.stamp $(RESULTS_DIR)/final.odb \
+	  --in $(RESULTS_DIR)/target.stamp $(RESULTS_DIR)/start.stamp $(ECO_LATE_INPUTS) \
+	  -- $(PNR_ROUTE) $(ECO_FOLDER)/layout.tcl
+	@sed 's/^/   /' $(RESULTS_DIR)/reports/change.rpt
+	@$(STAGE) gds $(RESULTS_DIR)/gds.stamp $(RESULTS_DIR)/final.gds \
+	  --in $(RESULTS_DIR)/final.stamp $(FLOW_DIR)/gds.py $(LAYOUT_TECH) $(GDS_CELLS) \
+	  --var 'GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)' \
+	  -- klayout -zz -r $(FLOW_DIR)/gds.py -rd design=$(DESIGN) -rd def_file=$(RESULTS_DIR)/final.def \
+	    -rd tech=$(LAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" -rd cells="$(GDS_CELLS)" \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$(RESULTS_DIR)/final.gds
+	@for corner in $(CORNERS); do \
+	  ABSTRACT_CORNER=$$corner $(STAGE) abstract_$$corner $(RESULTS_DIR)/abstract_$$corner.stamp \
+	    $(RESULTS_DIR)/abstract/$(DESIGN)_$$corner.lib \
+	    --in $(RESULTS_DIR)/final.stamp $(FLOW_DIR)/abstract.tcl $(COMMON_INPUTS) \
+	    --var corner=$$corner ABSTRACT_STAGE=final VIEWS_SDC=$(VIEWS_SDC) \
+	    -- $(PNR) $(FLOW_DIR)/abstract.tcl || exit 1; \
+	done
+
+# The top's layout is the frozen one, with the changed partition's GDS merged
+eco-top:
+	@mkdir -p $(RESULTS_DIR)
+	@$(STAGE) gds $(RESULTS_DIR)/gds.stamp $(RESULTS_DIR)/final.gds \
+	  --in $(FROZEN_DIR)/final.stamp $(FLOW_DIR)/gds.py $(LAYOUT_TECH) $(ECO_CHANNEL)/gds.stamp \
+	  --var 'GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)' \
+	  -- klayout -zz -r $(FLOW_DIR)/gds.py -rd design=$(DESIGN) -rd def_file=$(FROZEN_DIR)/final.def \
+	    -rd tech=$(LAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" \
+	    -rd cells="$(filter-out $(ROOT)/build/btc_channel/final.gds,$(GDS_CELLS)) $(ECO_CHANNEL)/final.gds" \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$(RESULTS_DIR)/final.gds
+endif
