@@ -12,12 +12,15 @@ ECO_CHANNEL := $(ECO_BUILD)/btc_channel
 ECO_TOP := $(ECO_BUILD)/btc_top
 ECO_CHANNEL_RTL = $(sort $(wildcard $(ECO_RTL)/common/*.sv)) $(sort $(wildcard $(ECO_RTL)/channel/*.sv))
 
-.PHONY: eco-base-invalidate eco-base-invalidate-signoff
-eco-base-invalidate: top-final
+# The patched copy is made ahead of the recipe that lists its files
+.PHONY: eco-base-invalidate eco-base-invalidate-rtl eco-base-invalidate-signoff
+eco-base-invalidate-rtl: top-final
 	@mkdir -p $(ECO_BUILD)
 	@$(STAGE) eco_rtl $(ECO_BUILD)/rtl.stamp $(ECO_RTL)/channel/lookup_pipeline.sv \
 	  --in $(ECO_FOLDER)/rtl.patch $(sort $(wildcard $(ROOT)/rtl/*/*.sv)) \
 	  -- bash -c 'rm -rf $(ECO_RTL) && cp -r $(ROOT)/rtl $(ECO_RTL) && patch -s -p1 -d $(ECO_BUILD) < $(ECO_FOLDER)/rtl.patch'
+
+eco-base-invalidate: eco-base-invalidate-rtl
 	@$(MAKE) --no-print-directory LEVEL=btc_channel RESULTS_DIR=$(ECO_CHANNEL) \
 	  RTL_FILES="$(ECO_CHANNEL_RTL)" eco-channel
 	@$(MAKE) --no-print-directory LEVEL=btc_top RESULTS_DIR=$(ECO_TOP) eco-top

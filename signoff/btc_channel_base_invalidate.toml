@@ -1,0 +1,30 @@
+# Channel partition sign-off with the set-base ECO
+
+include = ["signoff/btc_channel.limits.toml", "signoff/btc_channel.setup.toml"]
+design = "designs/btc_channel_base_invalidate.json"
+
+[files]
+synth = "build/base_invalidate/btc_channel/synth.v"
+def = "build/base_invalidate/btc_channel/final.def"
+gds = "build/base_invalidate/btc_channel/final.gds"
+
+# The change against the frozen layout
+# Ports, pins and outline stay, so that the top keeps its layout. Cells may
+# come, go and move only where the change needs them.
+[frozen]
+start = "build/btc_channel/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the set-base invalidation is taken on by the routed partition"
+
+# Size of the change
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 20
