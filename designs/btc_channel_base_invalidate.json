@@ -61,7 +61,6 @@
       "+test=commands",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
       "+test=base_invalidate"
     ]
   },

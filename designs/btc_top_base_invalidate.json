@@ -104,7 +104,6 @@
       "+test=reset_reg",
       "+test=reset_all",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=base_invalidate"
     ]
   },

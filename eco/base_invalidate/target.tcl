@@ -88,6 +88,8 @@ close $chain_file
 # clock tree, so that no other link moves.
 set lockup_master [$db findMaster $::env(LOCKUP_CELL)]
 set unplaced $added
+file mkdir $folder/scan
+set report [open $folder/scan/chains.txt w]
 dict for {chain entries} $links {
   set link [[$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"] getNet]
   set last_inst ""
@@ -99,6 +101,7 @@ dict for {chain entries} $links {
       [$latch findITerm D] connect $link
       [$latch findITerm CLK] connect [[$last_inst findITerm CLK] getNet]
       set link [output_net $latch Q]
+      puts $report "$chain\tlockup\t$name"
       continue
     }
     if {$group eq "out"} {
@@ -111,6 +114,7 @@ dict for {chain entries} $links {
           set last_inst $inst
           incr length
           set unplaced [lsearch -all -inline -not -exact $unplaced $register]
+          puts $report "$chain\t$last_group\t$register"
           puts "Chain $chain takes the added register $register"
         }
       }
@@ -131,6 +135,7 @@ dict for {chain entries} $links {
         }
       }
       $out_term connect $link
+      puts $report "$chain\tout\t$name"
       puts "Scan chain $chain: $length flops"
       continue
     }
@@ -142,8 +147,10 @@ dict for {chain entries} $links {
     set link [output_net $inst QN]
     set last_inst $inst
     incr length
+    puts $report "$chain\t$group\t$name"
   }
 }
+close $report
 if {[llength $unplaced] > 0} {
   error "no chain ends in the clock tree of [join $unplaced {, }]"
 }
