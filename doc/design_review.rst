@@ -1,11 +1,12 @@
 Design review
 =============
 
-The design was reviewed twice by working concrete cases through it and
-recomputing its budgets. Each row below is a fault that a case showed, with
-the change that followed or the reason for none. The covering runs are named
-as in the Verification document, where you will find what each run drives and
-checks. A check that has not run yet is marked planned.
+The design was reviewed twice, and its set-base ECO once, by working concrete
+cases through it and recomputing its budgets. Each row below is a fault that a
+case showed, with the change that followed or the reason for none. The
+covering runs are named as in the Verification document, where you will find
+what each run drives and checks. A check that has not run yet is marked
+planned.
 
 First review
 ------------
@@ -265,3 +266,50 @@ partition ports.
        * partition bench, ``core_reset`` (reset during a write-back)
        * a bench check that ``req_ready`` stays low while ``wdone`` is
          held, planned
+
+Review of the set-base ECO
+--------------------------
+
+The ECO that makes a set-base empty the cache changes the partition's
+behaviour, so it was reviewed in the same way, from the requirements, the
+plan, the Interface specification and the patch. Ten further cases (fills,
+parked words, flips and rate changes around the command, each reset in the
+drain and in the sweep, two set-bases back to back, a full output FIFO)
+showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 23
+     - Eight misses issue, then a set-base. The set-base is answered at
+       respond, while the eight fills are still to be sent on the old base,
+       so the old table is read after the answer, against a first draft of
+       the specification.
+     - medium
+     - The specification was corrected (Interface specification, Moving a
+       table): a flip written after the ``CH_BASE`` write and counted done
+       marks the end of old-table reads. Holding the answer until the base
+       is taken would need another ECO round, which was not made.
+     - * partition bench, ``base_invalidate`` (misses just ahead of a
+         set-base)
+   * - 24
+     - The Partition document did not describe the drain and the sweep, or
+       the stall that they cost.
+     - low
+     - Described (Partition, Commands).
+     - * document only
+   * - 25
+     - A ``core_rst_n`` that falls just before a fill is loaded. The bench
+       stops accepting the old base at once, while the pipeline sees the
+       reset only after its synchroniser, so a legal fill on the old base is
+       flagged.
+     - low
+     - A weakness of the bench, listed in the Verification document. The
+       bench was not changed.
+     - * none; seen in a directed probe only

@@ -297,7 +297,8 @@ views-check`` reads each view back into the router and the timer.
      - ``DESIGN.v``
      - the final routed netlist
    * - SPEF
-     - ``DESIGN_CORNER.spef``
+     - ``DESIGN_CORNER.spef``, extracted from the final DEF by OpenROAD's
+       extraction, which is the one that sign-off runs
      - each corner (the kit has one extraction rule set, so they are equal)
    * - SDC
      - ``MODE_CORNER.sdc``, written out on the final layout with every
@@ -309,15 +310,18 @@ views-check`` reads each view back into the router and the timer.
      - placing the macro and its neighbours
 
 The top timed on the partition's per-mode views agrees with the top's
-sign-off within 1 ps in both functional modes. In ``scan_shift`` at SS its
-setup slack is 383.2 ps against 395.8 ps at sign-off, 12.6 ps apart, more
-than the check's 10 ps tolerance, so ``make views-check`` fails and the
-``scan_shift`` view is not yet signed off for timing. That worst path is the
-top's own register-port ``set_max_delay``, on which the views' extraction
-reads 12.6 ps more delay than sign-off's, so the SPEF views carry that
-difference on long top-level wires. The all-mode view and
-the flat timing of the whole hierarchy are what the sign-off figures rest
-on.
+sign-off within 2 ps in every mode (``make views-check`` on the ``54d33af``
+layouts, rebuilt at ``66296aa``): setup 34.98 ps against 33.11 ps in both
+functional modes and 395.79 ps against 395.83 ps in ``scan_shift`` at SS,
+hold 9.40 ps against 9.43 ps at FF. The all-mode view and the flat timing of
+the whole hierarchy are what the sign-off figures rest on.
+
+The set-base ECO (``make eco-base-invalidate``) writes the changed
+partition's GDS, netlist, DEF and abstract under
+``build/base_invalidate/btc_channel/`` and the top's GDS, merged with it,
+under ``build/base_invalidate/btc_top/``. Its pins, outline and LEF are the
+frozen partition's, so the top's floorplan and pin orders stay. ``make views``
+builds the frozen design's views only.
 
 Known limitations
 -----------------
@@ -326,9 +330,10 @@ Known limitations
   a whole. The top passes every check but ``drc``, whose ``M4.W.3`` markers
   all lie inside the SRAMs nested in the partitions, where the command does
   not draw those SRAMs. The partition's own DRC of the same shapes passes.
-* A set-base command does not invalidate the cached lines of the channel.
-  Follow the Interface specification (Moving a table) when you change a
-  table base.
+* On the frozen layout a set-base command does not invalidate the cached
+  lines of the channel. Follow the Interface specification (Moving a table)
+  when you change a table base, or take the set-base ECO, which empties the
+  cache at each set-base.
 
 * Every figure that rests on the typical-only SRAM views is an estimate.
 * On a device lane the response's tag low byte is the lane's sequence

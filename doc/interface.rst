@@ -622,18 +622,47 @@ lookups is chosen by the top and is free, as for a flip. The channel takes the
 command only once every earlier command has finished (a flip at its ``wdone``,
 a set-rate at the end of its rate change), and requests behind the command wait
 until then. Every flip that entered before the command has therefore been
-written back into the old table. Every fill or write-back that the channel
-issues after the command uses the new base.
+written back into the old table.
 
-The command does not invalidate the cache. A lookup takes its bit from the
-cached copy of its line, or else from the fill that its line entry issues, and
-that fill reads the table whose base is in force when the fill is issued.
+The set-base ECO (``make eco-base-invalidate``) makes the command empty the
+cache. The channel holds every request behind the command until each lookup
+and flip ahead of it has been answered and every fill that they issued has
+returned. It then takes the new base and clears the tag store, which takes 64
+``ch_clk`` cycles, and issues the waiting requests. The input crossing FIFO
+keeps accepting words meanwhile.
 
 .. list-table::
    :header-rows: 1
 
    * - Request
-     - Table that it reads
+     - Table that it reads, with the ECO
+   * - lookup that entered before the command, line cached or not
+     - old table
+   * - lookup parked on a fill issued before the command
+     - old table
+   * - lookup that entered after the command
+     - new table, through a fill
+   * - flip that entered after the command
+     - a fill of the new table. The flip decides whether a write-back is
+       needed from that copy, and writes the whole line to the new table.
+
+With the ECO you can move a table by writing ``CH_BASE``\ K alone. A lookup
+returns the bias of the table in force at its place in the channel's request
+order. Note that the set-base is answered before the drain ends, so fills of
+lookups ahead of it can still read the old table after the answer. A flip to
+channel K written after the ``CH_BASE`` write issues only after the sweep, so
+once it is counted done the old table is read no more.
+
+The frozen layout, without the ECO, does not invalidate the cache. A lookup
+takes its bit from the cached copy of its line, or else from the fill that its
+line entry issues, and that fill reads the table whose base is in force when
+the fill is issued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Table that it reads, frozen layout
    * - lookup that entered before the command, line cached
      - old table
    * - lookup that entered before the command, line not held
@@ -645,13 +674,11 @@ that fill reads the table whose base is in force when the fill is issued.
    * - lookup that entered after the command, line not held
      - new table
    * - flip that entered after the command
-     - the held copy of its line, or a fill of the new table. The flip decides
-       whether a write-back is needed from that copy, and writes the whole
-       line to the new table.
+     - the held copy of its line, or a fill of the new table
 
-A lookup therefore returns the bias in force at its place in the channel's
-request order only where both tables hold the same bits. You must move a table
-as follows:
+On the frozen layout a lookup therefore returns the bias in force at its place
+in the request order only where both tables hold the same bits. There you must
+move a table as follows:
 
 #. Copy the old table to the new address, with every flip that you have
    written to channel K applied, including flips not yet counted done.
@@ -663,7 +690,8 @@ as follows:
 Flips written after the ``CH_BASE`` write then change only the new table. If
 the tables differ, a lookup of a page whose bits differ may return either
 table's bit until the next ``core_rst_n``, and a flip after the command may
-copy old bits of its line into the new table.
+copy old bits of its line into the new table. This procedure also serves with
+the ECO.
 
 Requests that meet
 ------------------

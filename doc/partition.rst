@@ -301,6 +301,18 @@ only when no command is open, the write-back of an earlier flip always has
 its address from the old base, also when ``ch_rst_n`` makes the engine send
 it again.
 
+The set-base ECO changes this (``eco/base_invalidate/rtl.patch``). From the
+issue of a set table base, new words wait at the issue stage while
+completions and replays go on. The base is staged at respond
+(``base_next``) and answered there as before. Once the read, compare and
+respond stages are empty and every line entry and parked slot is free
+(``cache_quiet``), the base register takes the staged value behind its own
+clock gate, and the tag store is swept clear over 64 cycles (``base_sweep``).
+Unlike the sweep after a reset, this one does not hold the input crossing
+FIFO, whose write side keeps taking words. The issue stage therefore stops
+for the drain, which lasts up to the slowest fill that is open, plus 64
+cycles.
+
 An unsupported lane opcode passes the pipeline without a cache access and is
 answered at respond with bias 0.
 

@@ -3,7 +3,12 @@ Sign-off
 
 The block is signed off by the machine's ``signoff`` command, once for the
 partition (``signoff/btc_channel.toml``) and then for the top
-(``signoff/btc_top.toml``), every mode at the slow and fast corners. The
+(``signoff/btc_top.toml``), every mode at the slow and fast corners. Each
+level's modes, macros, port budgets, crossings, scan and power settings are in
+``signoff/LEVEL.setup.toml``, which the level's configuration and its ECO
+configurations include beside the specification's limits. The top's power
+sources, which ``signoff/power_sources.py`` writes from the routed M7 straps,
+are in ``signoff/btc_top.setup.toml``. The
 project's own checks cover what the command does not measure: scan shift,
 the state of the control outputs after reset, timing across the hierarchy,
 the clock trees against their budgets, and the floorplan targets.
@@ -41,6 +46,31 @@ The stage writes what it changed to ``build/<level>/reports/eco_changes.rpt``:
 the slack of each scene before (the routing stage's extraction) and after, and
 the cells that it added, removed and resized, by master. The final stage and
 every view read the ECO's database.
+
+Functional ECO
+--------------
+
+A change of function after the RTL freeze is made on the frozen layouts, so
+that ``make`` still rebuilds the frozen design. The set-base invalidation is
+the one such change (``eco/base_invalidate/``). ``make eco-base-invalidate``
+copies the RTL into ``build/base_invalidate/rtl/``, applies ``rtl.patch`` to
+the copy and synthesises it. ``target.tcl`` turns that netlist into a target
+with the frozen layout's register masters and scan chains, and ``layout.tcl``
+has the frozen partition's routed database take it on, keeping every cell and
+wire that still serves. The new clock gate gets the old base gate's leaf and
+a copy of its tree buffer. The stage routes the change, repairs its timing on
+extracted wires, fills, checks and writes ``reports/change.rpt``. The top's
+layout is not changed, and its GDS is merged again with the changed
+partition's.
+
+``make eco-base-invalidate-signoff`` runs the sign-off command on
+``signoff/btc_channel_base_invalidate.toml`` and then on
+``signoff/btc_top_base_invalidate.toml``. Both have the same limits and
+settings as the frozen design, a ``[frozen]`` table against the frozen
+layout's DEF, and goals on the size of the change (at most 100 cells added,
+10 removed and 20 moved in the partition, none added at the top). Their run
+lists hold ``+test=base_invalidate`` (Verification document). The run record
+is ``runs/eco_base_invalidate.rst``.
 
 Own checks
 ----------

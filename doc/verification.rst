@@ -240,10 +240,20 @@ specification allows, with the new table a copy of the old one and every flip
 that has entered applied to the copy. While such a move is in flight it
 accepts fills and write-backs on the old and the new base, and it takes a hit
 or a fill bit as justified by a fetch of the line on any base used since the
-last ``core_rst_n``. The run ``+test=base_invalidate``, which is not in the
-run list, moves to tables that differ and expects what a user would (lookups
-and flips after the set-base work on the new table). It fails on the frozen
-RTL, which keeps the old table's lines in its cache. When a reset meets a rate
+last ``core_rst_n``. The run ``+test=base_invalidate`` moves to tables that
+differ and expects what a user would (lookups and flips after the set-base
+work on the new table, lookups ahead of it on the old one). It fails on the
+frozen RTL, which keeps the old table's lines in its cache, so it is left out
+of the frozen design's run list. It passes on the RTL of the set-base ECO,
+whose run list (``designs/btc_channel_base_invalidate.json``) holds it in
+place of ``+test=random +seed=3``, because the sign-off bench check runs at
+most 12 runs. Seed 3 passed on the ECO's RTL when run by hand. A directed
+probe of resets during the set-base drain and sweep, made while the ECO was
+reviewed, showed a weakness of the bench's memory check: it stops accepting
+the old base as soon as ``core_rst_n`` falls, while the pipeline sees the
+reset only after its synchroniser, so a fill issued in those cycles on the
+old base is flagged as outside the table. No run of the run lists meets it,
+and the bench has not been changed. When a reset meets a rate
 change, the bench takes the rate in force as unknown until the next set-rate
 command is answered, because the specification does not say whether the
 partition asks for the reduced rate again after the reset. Clock periods that
@@ -697,9 +707,11 @@ the clock switch may glitch before its reset has acted. A lookup that races a
 ``FLIP_CMD`` write answered with ``reg_error`` may return the refused bias
 unnoticed. The miss bit is checked only where a hit is impossible, since the
 bench does not model replacement. Scan is held off in every run. The run
-``+test=base_invalidate``, which is not in the run list, moves every table to
-one that differs and then expects lookups and flips to use the new table. It
-fails on the frozen RTL, as under the partition bench.
+``+test=base_invalidate`` moves every table to one that differs and then
+expects lookups and flips to use the new table. It fails on the frozen RTL,
+as under the partition bench, and passes on the set-base ECO's RTL, whose run
+list holds it in place of ``+test=random +seed=2``. Seed 2 passed on that RTL
+when run by hand.
 
 Running a test
 ~~~~~~~~~~~~~~

@@ -238,3 +238,45 @@ Release runs
        markers, since a release admits no pending row
 
 Release 1.0 is therefore not declared.
+
+Views check with sign-off's extraction
+--------------------------------------
+
+The 12.6 ps of ``scan_shift`` at SS came from the parasitics, not from the
+models. On the register-port path the router's own extraction gave each net
+about 10% more capacitance than the extraction that sign-off runs (12.09 fF
+against 10.98 fF on ``net3170``, ``tools/logs/extraction.txt``), and no
+setting of that extraction came nearer. The hand-off SPEF is now extracted
+by OpenROAD from the final DEF, with the platform's via resistances on the
+cut layers, which gives the same file as sign-off's parasitics but for its
+date line.
+
+``make views`` and ``make views-check`` on a clean clone of ``66296aa``,
+whose layouts equal those of ``54d33af`` (same DEF checksums):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Check
+     - Views
+     - Sign-off
+     - Difference
+   * - ``func_full`` and ``func_reduced``, SS
+     - setup
+     - 34.98 ps
+     - 33.11 ps
+     - +1.87 ps
+   * - ``scan_shift``, SS
+     - setup
+     - 395.79 ps
+     - 395.83 ps
+     - -0.04 ps (was -12.6 ps)
+   * - every mode, FF
+     - hold
+     - 9.40 ps
+     - 9.43 ps
+     - -0.03 ps
+
+The check passed, and its broken copy (``make views-check-bad``) failed on
+the missing clock and on the truncated parasitics, as it must.

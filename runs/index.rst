@@ -262,3 +262,47 @@ are in the files beside this one.
      - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
      - 20,360 and 41,115 placed
      - Closure of the margins, the memory port's hold and the ECO stage
+   * - views and views check, SPEF from sign-off's extraction
+     - ``66296aa``
+     - both
+     - ``make views-check`` passed (was 12.6 ps over in ``scan_shift`` SS)
+     - +34.98 ps (views), +33.11 ps (sign-off)
+     - 0
+     - +9.40 ps, +9.43 ps
+     - 0
+     - n/a
+     - layouts of ``54d33af``
+     - Closure of the margins, the memory port's hold and the ECO stage
+   * - set-base ECO, first layout
+     - working copy
+     - partition
+     - final
+     - +36.8 ps (flow)
+     - 0
+     - +9.0 ps (flow, FF)
+     - 0
+     - 0 router
+     - 784 cells added, 663 of them hold buffers
+     - Set-base invalidation by ECO
+   * - set-base ECO, clock branch copied
+     - ``c530c23``
+     - partition
+     - ECO_CHANNEL_RESULT
+     - +41.5 ps
+     - 0
+     - +8.2 ps
+     - 0
+     - 0
+     - 54 cells added, 3 removed, 5 moved
+     - Set-base invalidation by ECO
+   * - set-base ECO, top with the changed partition
+     - ECO_TOP_COMMIT
+     - top
+     - ECO_TOP_RESULT
+     - ECO_TOP_SETUP
+     - 0
+     - ECO_TOP_HOLD
+     - 0
+     - ECO_TOP_DRC
+     - layout unchanged
+     - Set-base invalidation by ECO
