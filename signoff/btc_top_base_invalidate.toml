@@ -5,7 +5,7 @@ design = "designs/btc_top_base_invalidate.json"
 
 [files]
 synth = "build/btc_top/synth.v"
-def = "build/btc_top/final.def"
+def = "build/base_invalidate/btc_top/final.def"
 gds = "build/base_invalidate/btc_top/final.gds"
 
 # Channel partition with the change

@@ -75,12 +75,17 @@ eco-channel:
 	done
 
 # The top's layout is the frozen one, with the changed partition's GDS merged
+# Its DEF is copied into the ECO's folder, where the top's sign-off holds it to
+# the frozen DEF.
 eco-top:
 	@mkdir -p $(RESULTS_DIR)
+	@$(STAGE) def $(RESULTS_DIR)/def.stamp $(RESULTS_DIR)/final.def \
+	  --in $(FROZEN_DIR)/final.stamp \
+	  -- cp $(FROZEN_DIR)/final.def $(RESULTS_DIR)/final.def
 	@$(STAGE) gds $(RESULTS_DIR)/gds.stamp $(RESULTS_DIR)/final.gds \
-	  --in $(FROZEN_DIR)/final.stamp $(FLOW_DIR)/gds.py $(LAYOUT_TECH) $(ECO_CHANNEL)/gds.stamp \
+	  --in $(RESULTS_DIR)/def.stamp $(FLOW_DIR)/gds.py $(LAYOUT_TECH) $(ECO_CHANNEL)/gds.stamp \
 	  --var 'GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)' \
-	  -- klayout -zz -r $(FLOW_DIR)/gds.py -rd design=$(DESIGN) -rd def_file=$(FROZEN_DIR)/final.def \
+	  -- klayout -zz -r $(FLOW_DIR)/gds.py -rd design=$(DESIGN) -rd def_file=$(RESULTS_DIR)/final.def \
 	    -rd tech=$(LAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" \
 	    -rd cells="$(filter-out $(ROOT)/build/btc_channel/final.gds,$(GDS_CELLS)) $(ECO_CHANNEL)/final.gds" \
 	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$(RESULTS_DIR)/final.gds
