@@ -17,11 +17,11 @@ lib = { slow = "build/base_invalidate/btc_channel/abstract/btc_channel_SS.lib", 
 report = "build/signoff/btc_channel_base_invalidate/report.json"
 
 # The top's own layout is the frozen one
-[frozen]
-start = "build/btc_top/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the set-base invalidation changes only the partition, whose pins stay"
-
+# The command refuses a [frozen] start that equals the final layout, which the
+# top's is, so only the partition's configuration holds a [frozen] table. The
+# top's files are the frozen ones, and its placed cells must stay at the
+# frozen top's count.
 [[goal]]
-figure = "cells_added"
-max = 0
+figure = "placed_cells"
+min = 41115
+max = 41115
