@@ -19,7 +19,7 @@ report = "build/signoff/btc_channel_base_invalidate/report.json"
 # The top's own layout is the frozen one
 # The command refuses a [frozen] start that equals the final layout, which the
 # top's is, so only the partition's configuration holds a [frozen] table. The
-# top's files are the frozen ones, and its placed cells must stay at the
+# top's DEF is a copy of the frozen one, and its placed cells must stay at the
 # frozen top's count.
 [[goal]]
 figure = "placed_cells"

@@ -75,8 +75,8 @@ eco-channel:
 	done
 
 # The top's layout is the frozen one, with the changed partition's GDS merged
-# Its DEF is copied into the ECO's folder, where the top's sign-off holds it to
-# the frozen DEF.
+# Its DEF is copied into the ECO's folder beside the merged GDS, so that the
+# folder holds the whole changed top.
 eco-top:
 	@mkdir -p $(RESULTS_DIR)
 	@$(STAGE) def $(RESULTS_DIR)/def.stamp $(RESULTS_DIR)/final.def \
