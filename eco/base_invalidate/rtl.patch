@@ -29,7 +29,38 @@
    assign take_complete = issue_open && complete_valid;
    assign take_replay = issue_open && !complete_valid && replay_valid;
    assign take_new = issue_open && !complete_valid && !replay_valid && in_valid && new_allowed;
-@@ -743,9 +749,25 @@
+@@ -587,7 +593,9 @@
+   assign p_alloc_wait = p_fresh && p_hit && p_flip_differs && !flip_free;
+   assign p_park = (p_cache && !p_replay && p_member) || p_alloc_fill || p_alloc_wait;
+   assign p_respond_cache = p_cache && (p_replay || (p_fresh && p_hit)) && !p_flip_differs;
+-  assign p_respond = p_respond_cache || (p_valid && ((p_kind == KIND_PASS) || (p_kind == KIND_BASE)));
++  // A set-base is answered only as a completion, once its base is taken, so that no fill of an older
++  // lookup reads the old table after the answer.
++  assign p_respond = p_respond_cache || (p_valid && ((p_kind == KIND_PASS) || ((p_kind == KIND_BASE) && p_complete)));
+   assign p_leave = p_respond_cache && p_replay;
+ 
+   // Hold a command answer that would pass an older command
+@@ -686,7 +694,8 @@
+         command_done[k] <= 1'b0;
+       end else if ((p_held && (p_slot == 2'(k)))
+                 || (flip_done && (flip_slot == 2'(k)))
+-                || (rate_done && rate_request && (rate_slot == 2'(k)))) begin
++                || (rate_done && rate_request && (rate_slot == 2'(k)))
++                || (base_drain && cache_quiet && (command_head == 2'(k)))) begin
+         command_done[k] <= 1'b1;
+       end
+     end
+@@ -696,7 +705,8 @@
+         command_result[k] <= p_response_bits;
+       end else if (p_flip_start && (p_slot == 2'(k))) begin
+         command_result[k] <= {1'b1, p_replay && p_cause, p_replay, p_word[44]};
+-      end else if (rate_done && rate_request && (rate_slot == 2'(k))) begin
++      end else if ((rate_done && rate_request && (rate_slot == 2'(k)))
++                || (base_drain && cache_quiet && (command_head == 2'(k)))) begin
+         command_result[k] <= 4'd0;
+       end
+     end
+@@ -743,9 +753,25 @@
  
    always_ff @(posedge base_clk) begin
      if (!rst_n) begin
@@ -56,7 +87,7 @@
      end
    end
  
-@@ -776,19 +798,40 @@
+@@ -776,19 +802,40 @@
      end
    end
  
