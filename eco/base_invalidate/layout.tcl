@@ -61,6 +61,14 @@ insert_buffer -buffer_cell [[$tree_buffer getMaster] getName] \
   -buffer_name clkbuf_base_take -net_name clknet_base_take
 detailed_placement
 check_placement -verbose
+
+# Mend slew and capacitance where the change added load
+# A miss left to the repair on extracted wires would make it pad every
+# narrow hold path of the partition as well.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
 global_route -end_incremental
 
 # Route the change and mend its timing on extracted wires
