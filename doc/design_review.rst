@@ -292,12 +292,15 @@ showed no fault.
        so the old table is read after the answer, against a first draft of
        the specification.
      - medium
-     - The specification was corrected (Interface specification, Moving a
-       table): a flip written after the ``CH_BASE`` write and counted done
-       marks the end of old-table reads. Holding the answer until the base
-       is taken would need another ECO round, which was not made.
+     - The set-base is answered as a completion, once its base is taken,
+       so the old table is read no more after the answer (Partition,
+       Commands). The top does not report set-base answers, so the
+       specification names a flip counted done as the sign for software.
      - * partition bench, ``base_invalidate`` (misses just ahead of a
          set-base)
+       * a temporary monitor in a hand-run copy: no fill after any set-base
+         answer used another base, in ``base_invalidate``, ``moves`` and
+         ``commands``
    * - 24
      - The Partition document did not describe the drain and the sweep, or
        the stall that they cost.

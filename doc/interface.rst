@@ -627,9 +627,9 @@ written back into the old table.
 The set-base ECO (``make eco-base-invalidate``) makes the command empty the
 cache. The channel holds every request behind the command until each lookup
 and flip ahead of it has been answered and every fill that they issued has
-returned. It then takes the new base and clears the tag store, which takes 64
-``ch_clk`` cycles, and issues the waiting requests. The input crossing FIFO
-keeps accepting words meanwhile.
+returned. It then takes the new base, clears the tag store, which takes 64
+``ch_clk`` cycles, answers the command and issues the waiting requests. The
+input crossing FIFO keeps accepting words meanwhile.
 
 .. list-table::
    :header-rows: 1
@@ -648,10 +648,10 @@ keeps accepting words meanwhile.
 
 With the ECO you can move a table by writing ``CH_BASE``\ K alone. A lookup
 returns the bias of the table in force at its place in the channel's request
-order. Note that the set-base is answered before the drain ends, so fills of
-lookups ahead of it can still read the old table after the answer. A flip to
-channel K written after the ``CH_BASE`` write issues only after the sweep, so
-once it is counted done the old table is read no more.
+order, and the old table is read no more once the command has been answered.
+The top does not report set-base answers, so a flip to channel K written
+after the ``CH_BASE`` write and counted done is the sign that you can free
+the old table.
 
 The frozen layout, without the ECO, does not invalidate the cache. A lookup
 takes its bit from the cached copy of its line, or else from the fill that its

@@ -304,10 +304,12 @@ it again.
 The set-base ECO changes this (``eco/base_invalidate/rtl.patch``). From the
 issue of a set table base, new words wait at the issue stage while
 completions and replays go on. The base is staged at respond
-(``base_next``) and answered there as before. Once the read, compare and
-respond stages are empty and every line entry and parked slot is free
+(``base_next``), where the command is not answered. Once the read, compare
+and respond stages are empty and every line entry and parked slot is free
 (``cache_quiet``), the base register takes the staged value behind its own
-clock gate, and the tag store is swept clear over 64 cycles (``base_sweep``).
+clock gate, the command is marked done in its slot, and the tag store is
+swept clear over 64 cycles (``base_sweep``). Its answer is then issued as a
+completion, ahead of the waiting words.
 Unlike the sweep after a reset, this one does not hold the input crossing
 FIFO, whose write side keeps taking words. The issue stage therefore stops
 for the drain, which lasts up to the slowest fill that is open, plus 64

@@ -284,10 +284,10 @@ are in the files beside this one.
      - 0 router
      - 784 cells added, 663 of them hold buffers
      - Set-base invalidation by ECO
-   * - set-base ECO, clock branch copied
-     - ``c530c23``
+   * - set-base ECO, clock branch copied, first patch
+     - ``2e387ab``
      - partition
-     - ECO_CHANNEL_RESULT
+     - SIGNOFF PASS
      - +41.5 ps
      - 0
      - +8.2 ps
@@ -295,14 +295,36 @@ are in the files beside this one.
      - 0
      - 54 cells added, 3 removed, 5 moved
      - Set-base invalidation by ECO
+   * - set-base ECO, final patch, repair on extracted wires only
+     - working copy
+     - partition
+     - final
+     - +36.7 ps (flow)
+     - 0
+     - +11.4 ps (flow, FF)
+     - 0
+     - 0 router
+     - 784 cells added, 678 of them hold buffers
+     - Set-base invalidation by ECO
+   * - set-base ECO, final patch, slew mended at placement
+     - ``258d438``
+     - partition
+     - SIGNOFF PASS
+     - +41.5 ps
+     - 0
+     - +8.3 ps
+     - 0
+     - 0
+     - 106 cells added, 26 removed, 11 moved; 20,440 placed
+     - Set-base invalidation by ECO
    * - set-base ECO, top with the changed partition
-     - ECO_TOP_COMMIT
+     - ``258d438``
      - top
-     - ECO_TOP_RESULT
-     - ECO_TOP_SETUP
+     - SIGNOFF OPEN (``drc`` only, ``tool:`` row)
+     - +33.1 ps (+32.4 ps flat)
      - 0
-     - ECO_TOP_HOLD
+     - +9.4 ps (+8.3 ps flat)
      - 0
-     - ECO_TOP_DRC
-     - layout unchanged
+     - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
+     - layout unchanged, 41,115 placed
      - Set-base invalidation by ECO
