@@ -280,3 +280,18 @@ whose layouts equal those of ``54d33af`` (same DEF checksums):
 
 The check passed, and its broken copy (``make views-check-bad``) failed on
 the missing clock and on the truncated parasitics, as it must.
+
+Whole sign-off at ``df845e0``
+-----------------------------
+
+``make signoff`` from a clean checkout of ``df845e0``, with each level's
+settings moved into its setup file, the hand-off SPEF from sign-off's
+extraction and the set-base ECO added beside the frozen flow. It rebuilt the
+same layouts and gave the same figures as the ``54d33af`` run, and 21 of its
+22 steps passed. The partition got SIGNOFF PASS (setup +41.5 ps, hold
++9.2 ps). The top got SIGNOFF OPEN with 28 checks passing and only the
+``M4.W.3`` row open, 1,913 markers again, which ``make drc-markers-check``
+found all inside the nested SRAMs. Flat timing passed in every mode (12.2
+minutes), the clock tree check gave ``ch_clk`` 306.9 ps and ``core_clk``
+488.9 ps of insertion, and every own check's broken copy failed as it must.
+``runs/signoff.csv`` took the same figures.

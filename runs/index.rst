@@ -328,3 +328,14 @@ are in the files beside this one.
      - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
      - layout unchanged, 41,115 placed
      - Set-base invalidation by ECO
+   * - make signoff, clean checkout
+     - ``df845e0``
+     - both
+     - partition SIGNOFF PASS, top SIGNOFF OPEN (``drc`` only)
+     - +41.5 ps, +33.1 ps
+     - 0
+     - +9.2 ps, +9.4 ps
+     - 0
+     - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
+     - 20,360 and 41,115 placed
+     - Closure of the margins, the memory port's hold and the ECO stage
