@@ -264,10 +264,23 @@ include $(FLOW_DIR)/views.mk
 # Set-base invalidation, an ECO on the frozen layouts
 include $(ROOT)/eco/base_invalidate/eco.mk
 
-# Read the views back and time the top on the partition's per-mode models
-.PHONY: views-check views-check-bad
+# Read the views back and time the top on the partition's per-mode models,
+# those of the design handed off (the set-base ECO's) and those of the frozen
+# layouts
+HANDOFF_REPORT = --report build/signoff/btc_top_base_invalidate/report.json \
+  --top-def build/base_invalidate/btc_top/final.def
+HANDOFF_VIEWS = --top-views build/base_invalidate/btc_top/views \
+  --block-views build/base_invalidate/btc_channel/views $(HANDOFF_REPORT)
+.PHONY: views-check views-check-bad frozen-views-check frozen-views-check-bad
 views-check:
-	@$(ROOT)/checks/views_check
+	@$(ROOT)/checks/views_check $(HANDOFF_VIEWS) --work build/base_invalidate/views_check
 
 views-check-bad:
+	@VIEWS_TOP=build/base_invalidate/btc_top/views VIEWS_BLOCK=build/base_invalidate/btc_channel/views \
+	  BAD_WORK=build/base_invalidate/views_check_bad $(ROOT)/checks/views_check_bad $(HANDOFF_REPORT)
+
+frozen-views-check:
+	@$(ROOT)/checks/views_check
+
+frozen-views-check-bad:
 	@$(ROOT)/checks/views_check_bad

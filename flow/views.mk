@@ -1,6 +1,9 @@
 # Hand-off views
 
-# Each level writes under build/LEVEL/views/:
+# make views builds the views of the design that is handed off, the set-base
+# ECO's, under build/base_invalidate/LEVEL/views/ (eco.mk). make frozen-views
+# builds those of the frozen layouts under build/LEVEL/views/. Each level
+# writes:
 #   DESIGN.gds                    layout, the top's with its partitions merged
 #   DESIGN.lef                    abstract
 #   DESIGN.v                      routed netlist
@@ -14,17 +17,20 @@ VIEWS_MODES = func_full func_reduced scan_shift
 # OpenROAD's extraction, from the final DEF, is the one that sign-off reads.
 VIEWS_EXTRACT = openroad -threads $(THREADS) -no_splash -exit
 
-.PHONY: views
-views: channel-views top-views
+.PHONY: frozen-views
+frozen-views: channel-views top-views
 
 ifneq ($(LEVEL),)
 VIEWS_DIR = $(RESULTS_DIR)/views
 VIEWS_STAMPS = $(VIEWS_DIR)/stamps
 VIEWS_INPUTS = $(RESULTS_DIR)/final.stamp $(FLOW_DIR)/common.tcl $(STAGE) $(SDC_INPUTS) $(PARTITION_INPUTS)
 PARTITION_DEFS = $(foreach master,$(PARTITION_MASTERS),$(master)=$(ROOT)/build/$(master)/final.def)
+# The stage that makes the level's final layout; empty where another target
+# has made it, as for an ECO's layout
+VIEWS_AFTER = level-final
 
 .PHONY: level-views
-level-views: level-final
+level-views: $(VIEWS_AFTER)
 	@mkdir -p $(VIEWS_STAMPS)
 	@$(STAGE) views_gds $(VIEWS_STAMPS)/gds.stamp $(VIEWS_DIR)/$(DESIGN).gds \
 	  --in $(RESULTS_DIR)/final.gds \

@@ -30,6 +30,80 @@ eco-base-invalidate-signoff: eco-base-invalidate
 	@signoff run signoff/btc_channel_$(ECO_NAME).toml
 	@signoff run signoff/btc_top_$(ECO_NAME).toml
 
+# Settings of each level with the changed partition's layout and views
+ECO_CHANNEL_MAKE = $(MAKE) --no-print-directory LEVEL=btc_channel RESULTS_DIR=$(ECO_CHANNEL) \
+  RTL_FILES="$(ECO_CHANNEL_RTL)"
+ECO_TOP_MAKE = $(MAKE) --no-print-directory LEVEL=btc_top RESULTS_DIR=$(ECO_TOP) \
+  PARTITION_VIEWS=$(ECO_CHANNEL)/abstract PARTITION_DEFS=btc_channel=$(ECO_CHANNEL)/final.def
+ECO_SIGNOFF_TOP = build/signoff/btc_top_$(ECO_NAME)
+ECO_SIGNOFF_CHANNEL = build/signoff/btc_channel_$(ECO_NAME)
+ECO_TOP_NETLISTS = $(ECO_TOP)/final.v $(ECO_CHANNEL)/final.v
+ECO_TOP_CHAINS = --chains btc_top=$(ECO_TOP)/scan/chains.txt --chains btc_channel=$(ECO_CHANNEL)/scan/chains.txt
+
+# Hand-off views of the changed design: the changed partition's, and the
+# top's on them. Release 1.0 hands off this design.
+.PHONY: views eco-base-invalidate-views
+views: eco-base-invalidate-views
+eco-base-invalidate-views: eco-base-invalidate
+	@$(ECO_CHANNEL_MAKE) VIEWS_AFTER= level-views
+	@$(ECO_TOP_MAKE) VIEWS_AFTER= level-views
+
+# Own checks on the changed layouts, each with its broken copy
+# The layout checks read the frozen placement for the utilisation at
+# placement, since the change is made on the routed layout.
+.PHONY: eco-channel-layout-check eco-channel-layout-check-bad eco-top-layout-check eco-top-layout-check-bad \
+  eco-channel-scan-check eco-channel-scan-check-bad eco-top-scan-check eco-top-scan-check-bad \
+  eco-channel-reset-check eco-channel-reset-check-bad eco-top-reset-check eco-top-reset-check-bad \
+  eco-drc-markers-check eco-drc-markers-check-bad eco-flat-timing eco-flat-timing-bad \
+  eco-clock-tree-check eco-clock-tree-check-bad
+eco-channel-layout-check eco-channel-layout-check-bad: eco-channel-%: eco-base-invalidate
+	@$(ECO_CHANNEL_MAKE) eco-level-$*
+eco-top-layout-check eco-top-layout-check-bad: eco-top-%: eco-base-invalidate
+	@$(ECO_TOP_MAKE) eco-level-$*
+
+eco-channel-scan-check: eco-base-invalidate
+	@$(ROOT)/checks/scan_shift_check btc_channel $(ECO_CHANNEL)/final.v \
+	  --chains btc_channel=$(ECO_CHANNEL)/scan/chains.txt --out $(ECO_BUILD)/check_sim/btc_channel/scan_shift
+eco-channel-scan-check-bad: eco-base-invalidate
+	@$(ROOT)/checks/scan_shift_check_bad btc_channel $(ECO_CHANNEL)/final.v \
+	  --chains btc_channel=$(ECO_CHANNEL)/scan/chains.txt --work $(ECO_BUILD)/check_sim/bad/btc_channel
+eco-top-scan-check: eco-base-invalidate
+	@$(ROOT)/checks/scan_shift_check btc_top $(ECO_TOP_NETLISTS) $(ECO_TOP_CHAINS) \
+	  --out $(ECO_BUILD)/check_sim/btc_top/scan_shift
+eco-top-scan-check-bad: eco-base-invalidate
+	@$(ROOT)/checks/scan_shift_check_bad btc_top $(ECO_TOP_NETLISTS) $(ECO_TOP_CHAINS) \
+	  --work $(ECO_BUILD)/check_sim/bad/btc_top
+
+eco-channel-reset-check: eco-base-invalidate
+	@$(ROOT)/checks/reset_state_check btc_channel $(ECO_CHANNEL)/final.v \
+	  --out $(ECO_BUILD)/check_sim/btc_channel/reset_state
+eco-channel-reset-check-bad: eco-base-invalidate
+	@$(ROOT)/checks/reset_state_check_bad btc_channel $(ECO_CHANNEL)/final.v \
+	  --work $(ECO_BUILD)/check_sim/bad/btc_channel
+eco-top-reset-check: eco-base-invalidate
+	@$(ROOT)/checks/reset_state_check btc_top $(ECO_TOP_NETLISTS) --out $(ECO_BUILD)/check_sim/btc_top/reset_state
+eco-top-reset-check-bad: eco-base-invalidate
+	@$(ROOT)/checks/reset_state_check_bad btc_top $(ECO_TOP_NETLISTS) --work $(ECO_BUILD)/check_sim/bad/btc_top
+
+# The changed top's DRC markers, from its last sign-off run
+eco-drc-markers-check:
+	@$(ROOT)/checks/drc_markers_check $(ECO_SIGNOFF_TOP)/drc $(ECO_TOP)/final.def $(ECO_CHANNEL)/final.def
+eco-drc-markers-check-bad:
+	@BAD_WORK_DIR=$(ECO_BUILD)/drc_markers_check_bad $(ROOT)/checks/drc_markers_check_bad \
+	  $(ECO_SIGNOFF_TOP)/drc $(ECO_TOP)/final.def $(ECO_CHANNEL)/final.def
+
+# Timing and clock trees across the changed hierarchy, from both levels'
+# sign-off runs of the change
+ECO_FLAT = --top-dir $(ECO_SIGNOFF_TOP) --block-dir $(ECO_SIGNOFF_CHANNEL)
+eco-flat-timing:
+	@$(ROOT)/checks/flat_timing $(ECO_FLAT) --work $(ECO_BUILD)/check_timing/flat --threads 3
+eco-flat-timing-bad:
+	@BAD_WORK=$(ECO_BUILD)/check_timing/flat_timing_bad $(ROOT)/checks/flat_timing_bad $(ECO_FLAT) --threads 1
+eco-clock-tree-check:
+	@$(ROOT)/checks/clock_tree_check $(ECO_FLAT) --work $(ECO_BUILD)/check_timing/clock_tree --threads 3
+eco-clock-tree-check-bad:
+	@BAD_WORK=$(ECO_BUILD)/check_timing/clock_tree_check_bad $(ROOT)/checks/clock_tree_check_bad $(ECO_FLAT) --threads 1
+
 ifneq ($(LEVEL),)
 FROZEN_DIR = $(ROOT)/build/$(LEVEL)
 ECO_LATE_INPUTS = $(LATE_INPUTS) $(ECO_FOLDER)/layout.tcl $(ECO_FOLDER)/target.tcl $(ECO_FOLDER)/registers.tcl
@@ -75,13 +149,17 @@ eco-channel:
 	done
 
 # The top's layout is the frozen one, with the changed partition's GDS merged
-# Its DEF is copied into the ECO's folder beside the merged GDS, so that the
-# folder holds the whole changed top.
+# Its database, DEF, netlist and chain order are copied into the ECO's folder
+# beside the merged GDS, so that the folder holds the whole changed top.
 eco-top:
 	@mkdir -p $(RESULTS_DIR)
 	@$(STAGE) def $(RESULTS_DIR)/def.stamp $(RESULTS_DIR)/final.def \
 	  --in $(FROZEN_DIR)/final.stamp \
 	  -- cp $(FROZEN_DIR)/final.def $(RESULTS_DIR)/final.def
+	@$(STAGE) final $(RESULTS_DIR)/final.stamp $(RESULTS_DIR)/final.odb \
+	  --in $(FROZEN_DIR)/final.stamp \
+	  -- bash -c 'mkdir -p $(RESULTS_DIR)/scan && cp $(FROZEN_DIR)/final.odb $(FROZEN_DIR)/final.v $(RESULTS_DIR)/ \
+	    && cp $(FROZEN_DIR)/scan/chains.txt $(RESULTS_DIR)/scan/'
 	@$(STAGE) gds $(RESULTS_DIR)/gds.stamp $(RESULTS_DIR)/final.gds \
 	  --in $(RESULTS_DIR)/def.stamp $(FLOW_DIR)/gds.py $(LAYOUT_TECH) $(ECO_CHANNEL)/gds.stamp \
 	  --var 'GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)' \
@@ -89,4 +167,13 @@ eco-top:
 	    -rd tech=$(LAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" \
 	    -rd cells="$(filter-out $(ROOT)/build/btc_channel/final.gds,$(GDS_CELLS)) $(ECO_CHANNEL)/final.gds" \
 	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$(RESULTS_DIR)/final.gds
+
+# Layout check of a changed level, against the frozen placement
+eco-level-layout-check:
+	@echo "== layout_check: $(RESULTS_DIR)/final.def"
+	@$(ROOT)/checks/floorplan_check --placed $(FROZEN_DIR)/place.def $(RESULTS_DIR)/final.def
+
+eco-level-layout-check-bad:
+	@echo "== layout_check_bad: $(RESULTS_DIR)/final.def"
+	@$(ROOT)/checks/floorplan_check_bad --placed $(FROZEN_DIR)/place.def $(RESULTS_DIR)/final.def
 endif
