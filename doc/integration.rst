@@ -270,9 +270,24 @@ own grid above M8 is not part of this share.
 Deliverables
 ------------
 
-``make views`` builds every view from a clean checkout, under
-``build/btc_top/views/`` and ``build/btc_channel/views/``. ``make
-views-check`` reads each view back into the router and the timer.
+Release 1.0 hands off the set-base ECO's design: the frozen layouts with the
+set-base invalidation taken on by each partition (Sign-off document,
+Functional ECO). On it a set-base command empties the channel's cache, so a
+lookup returns the bias of the table in force at its place in the request
+order and you can move a table by writing ``CH_BASE``\ K alone. On the
+frozen layouts a lookup after a set-base can still return a line cached from
+the old table until that line is evicted, so you would have to keep both
+tables equal or reset the channel (Interface specification, Moving a table).
+The two designs have the same ports, pins, outline, power feed, clocks and
+timing budgets, so nothing else in these notes differs between them.
+
+``make views`` builds every view of the design that is handed off from a
+clean checkout, under ``build/base_invalidate/btc_top/views/`` and
+``build/base_invalidate/btc_channel/views/``. ``make views-check`` reads
+each view back into the router and the timer and compares the top with its
+sign-off run (``signoff/btc_top_base_invalidate.toml``). ``make
+frozen-views`` and ``make frozen-views-check`` do the same for the frozen
+layouts under ``build/btc_top/views/`` and ``build/btc_channel/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -309,31 +324,32 @@ views-check`` reads each view back into the router and the timer.
      - ``DESIGN.pins``, each edge's pins in order along it
      - placing the macro and its neighbours
 
-The top timed on the partition's per-mode views agrees with the top's
-sign-off within 2 ps in every mode (``make views-check`` on the ``54d33af``
-layouts, rebuilt at ``66296aa``): setup 34.98 ps against 33.11 ps in both
-functional modes and 395.79 ps against 395.83 ps in ``scan_shift`` at SS,
-hold 9.40 ps against 9.43 ps at FF. The all-mode view and the flat timing of
-the whole hierarchy are what the sign-off figures rest on.
+The top timed on the changed partition's per-mode views agrees with the
+top's sign-off within 2 ps in every mode (``make views-check`` after ``make
+signoff`` on a clean checkout of ``a58a114``):
+setup 34.98 ps against 33.11 ps in both functional modes and 395.79 ps
+against 395.83 ps in ``scan_shift`` at SS, hold 9.40 ps against 9.43 ps at
+FF. The frozen layouts' views gave the same figures (``make
+frozen-views-check`` at ``66296aa``). The all-mode view and the flat timing
+of the whole hierarchy are what the sign-off figures rest on.
 
-The set-base ECO (``make eco-base-invalidate``) writes the changed
-partition's GDS, netlist, DEF and abstract under
-``build/base_invalidate/btc_channel/`` and the top's GDS, merged with it,
-under ``build/base_invalidate/btc_top/``. Its pins, outline and LEF are the
-frozen partition's, so the top's floorplan and pin orders stay. ``make views``
-builds the frozen design's views only.
+The changed partition's pins, outline and LEF are the frozen partition's, so
+the top's floorplan and pin orders stay. The top's own layout, netlist and
+parasitics are the frozen top's, and its GDS is merged with the changed
+partitions'.
 
 Known limitations
 -----------------
 
-* The macro is not signed off. The partition passes the sign-off command as
-  a whole. The top passes every check but ``drc``, whose ``M4.W.3`` markers
-  all lie inside the SRAMs nested in the partitions, where the command does
-  not draw those SRAMs. The partition's own DRC of the same shapes passes.
-* On the frozen layout a set-base command does not invalidate the cached
-  lines of the channel. Follow the Interface specification (Moving a table)
-  when you change a table base, or take the set-base ECO, which empties the
-  cache at each set-base.
+* The top is not signed off, although release 1.0 is declared. The
+  partition passes the sign-off command as a whole. The top passes every
+  check but ``drc``, whose ``M4.W.3`` markers all lie inside the SRAMs
+  nested in the partitions, where the command does not draw those SRAMs.
+  The partition's own DRC of the same shapes passes, and ``make
+  drc-markers-check`` holds every marker to those SRAMs' outlines.
+* A set-base command holds the channel's requests until every lookup and
+  fill ahead of it has finished and the tag store is cleared, 64 ``ch_clk``
+  cycles after that (Interface specification, Moving a table).
 
 * Every figure that rests on the typical-only SRAM views is an estimate.
 * On a device lane the response's tag low byte is the lane's sequence

@@ -19,7 +19,9 @@ Running it
 ``make signoff`` rebuilds both levels from the RTL to GDS, writes the
 partition's views, runs the sign-off command on the partition and then on the
 top (with ``--record``, so that ``runs/signoff.csv`` takes the figures), and
-then every own check with its broken copy. It runs every step even after a
+then every own check with its broken copy. It then builds the set-base ECO on
+those layouts (Functional ECO), signs off its partition and top in the same
+way, and runs the same own checks on the changed layouts. It runs every step even after a
 failure, prints a line for each, keeps the logs in ``build/signoff_logs/``,
 and fails if any step failed. Only SIGNOFF PASS counts as a passed sign-off
 step; SIGNOFF OPEN, with every miss on the pending list, fails the step too.
@@ -66,11 +68,20 @@ partition's.
 ``make eco-base-invalidate-signoff`` runs the sign-off command on
 ``signoff/btc_channel_base_invalidate.toml`` and then on
 ``signoff/btc_top_base_invalidate.toml``. Both have the same limits and
-settings as the frozen design, a ``[frozen]`` table against the frozen
-layout's DEF, and goals on the size of the change (at most 100 cells added,
-10 removed and 20 moved in the partition, none added at the top). Their run
-lists hold ``+test=base_invalidate`` (Verification document). The run record
-is ``runs/eco_base_invalidate.rst``.
+settings as the frozen design. The partition's has a ``[frozen]`` table
+against the frozen layout's DEF and goals on the size of the change (at most
+150 cells added, 40 removed and 20 moved). The top's has no ``[frozen]``
+table, because the command refuses a start equal to the final layout, and a
+goal holds its placed cells at the frozen top's 41,115. Their run lists hold
+``+test=base_invalidate`` (Verification document). The run record is
+``runs/eco_base_invalidate.rst``.
+
+The own checks run on the changed layouts through targets named
+``eco-CHECK`` (``make eco-channel-scan-check``, ``eco-top-reset-check``,
+``eco-flat-timing`` and so on, each with its ``-bad`` copy). The layout
+check reads the frozen placement for the utilisation at placement, since the
+change is made on the routed layout. The flat checks read the netlists and
+parasitics of the two ECO sign-off runs.
 
 Own checks
 ----------

@@ -187,5 +187,6 @@ sign-off netlists and parasitics passed every mode and corner in 8.8
 minutes: setup +32.4 ps (``func_full`` SS) and hold +8.3 ps (FF), against
 +31.8 ps and +9.2 ps for the frozen hierarchy.
 
-Not run on the ECO: the clock tree check and the views, which ``make views``
-builds for the frozen design only.
+Not run on the ECO in this record: the clock tree check and the views. Both
+were run later, with every other own check, by ``make signoff`` and ``make
+views`` on a clean checkout of ``a58a114`` (Release 1.0 record).

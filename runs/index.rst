@@ -339,3 +339,27 @@ are in the files beside this one.
      - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
      - 20,360 and 41,115 placed
      - Closure of the margins, the memory port's hold and the ECO stage
+   * - release runs, all four configurations
+     - ``df845e0``
+     - both, frozen and ECO
+     - partitions SIGNOFF PASS, tops SIGNOFF FAIL (``drc`` only, a release
+       admits no pending row)
+     - +41.5 ps, +33.1 ps
+     - 0
+     - +9.2 ps (+8.3 ps ECO), +9.4 ps
+     - 0
+     - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
+     - 20,360 (20,440 ECO) and 41,115 placed
+     - Release 1.0
+   * - make signoff with the set-base ECO, clean checkout
+     - ``a58a114``
+     - both, frozen and ECO
+     - partitions SIGNOFF PASS, tops SIGNOFF OPEN (``drc`` only); 41 of 43
+       steps
+     - +41.5 ps, +33.1 ps (flat +31.8 ps, ECO +32.4 ps)
+     - 0
+     - +9.2 ps (+8.3 ps ECO), +9.4 ps
+     - 0
+     - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
+     - 20,360 (20,440 ECO) and 41,115 placed
+     - Release 1.0
