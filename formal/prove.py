@@ -20,7 +20,8 @@ CHANNEL = ["rtl/channel/line_table.sv", "rtl/channel/parked_table.sv", "rtl/chan
 TOP = ["rtl/top/btc_event_counter.sv", "rtl/top/btc_register_port.sv", "rtl/top/btc_register_file.sv"]
 
 # onestep: the mutated copy takes the original's state and must give the same outputs and next
-# state in every state that the original reaches. pair: two copies run side by side.
+# state in every state that the original reaches. pair: two copies run side by side. induction: the
+# harness output covers the rule and its invariant, which must hold by k-induction at the given depth.
 PROOFS = {
     "flip_release_any": {
         "mutant": "flip_release_any", "top": "pipeline_pair", "method": "onestep",
@@ -36,6 +37,11 @@ PROOFS = {
         "mutant": None, "top": "rate_value_held", "method": "property",
         "files": COMMON + CHANNEL + ["formal/harness/rate_value_held.sv"],
         "parameters": [], "expect": "proved",
+    },
+    "rate_value_held_invariant": {
+        "mutant": None, "top": "rate_value_held_invariant", "method": "induction",
+        "files": COMMON + CHANNEL + ["formal/harness/rate_value_held_invariant.sv"],
+        "parameters": [], "depth": 1, "timeout": 900, "expect": "proved",
     },
     "held_answer": {
         "mutant": "held_answer", "top": "pipeline_pair", "method": "onestep",
@@ -138,6 +144,8 @@ def prove(name, root, build, timeout):
     script = model_script(proof, work, design)
     if run(["yosys", "-l", work / "model.log", "-s", script], work / "model.out", 300) != 0:
         return "error", time.time() - start, "the model could not be written"
+    if proof["method"] == "induction":
+        return induct(proof, work, start, timeout)
     # Prove on a gate-level abstraction, which holds every behaviour of the model and more, so a
     # proof there holds for the model. A failure there is checked on the whole model by BMC.
     remaining = max(20, int(timeout - (time.time() - start)))
@@ -165,11 +173,59 @@ def prove(name, root, build, timeout):
     return "undecided", elapsed, "no proof and no counterexample within the time limit"
 
 
+def induct(proof, work, start, timeout):
+    frames = proof["depth"] + 1
+
+    # Check the base case over the first depth + 1 cycles
+    print(f"mutant proofs:   base case over {frames} cycles", flush=True)
+    remaining = max(10, int(timeout - (time.time() - start)))
+    commands = f"read_aiger {work}/model.aig; strash; bmc3 -F {frames} -T {remaining}; print_status"
+    status = run(["yosys-abc", "-c", commands], work / "base.log", remaining + 30)
+    text = (work / "base.log").read_text()
+    if status not in (0, 124):
+        return "error", time.time() - start, f"ABC exit {status}"
+    found = re.search(r"Output 0 of miter .* was asserted in frame (\d+)", text)
+    if found:
+        return "failed", time.time() - start, f"counterexample in frame {found.group(1)}"
+    if not re.search(rf"^No output asserted in {frames} frames", text, re.M):
+        return "undecided", time.time() - start, "base case not finished"
+
+    # Check the inductive step, leaving a third of the time to look for a counterexample
+    remaining = max(10, int(timeout - (time.time() - start)))
+    limit = max(10, remaining * 2 // 3)
+    print(f"mutant proofs:   inductive step at depth {proof['depth']}, up to {limit} s", flush=True)
+    commands = f"read_aiger {work}/model.aig; strash; ind -F {frames} -T {limit}; print_status"
+    status = run(["yosys-abc", "-c", commands], work / "step.log", limit + 30)
+    text = (work / "step.log").read_text()
+    if status not in (0, 124):
+        return "error", time.time() - start, f"ABC exit {status}"
+    if status == 0 and re.search(r"^Networks are equivalent", text, re.M):
+        return "proved", time.time() - start, f"k-induction at depth {proof['depth']}: property proved"
+    if status == 0 and not re.search(r"^Networks are UNDECIDED", text, re.M):
+        return "error", time.time() - start, "induction output not recognised"
+    step = f"step not shown inductive in {time.time() - start:.0f} s"
+
+    # Look for a counterexample with the rest of the time
+    remaining = max(10, int(timeout - (time.time() - start)))
+    print(f"mutant proofs:   BMC for up to {remaining} s", flush=True)
+    commands = f"read_aiger {work}/model.aig; strash; bmc3 -T {remaining}; print_status"
+    status = run(["yosys-abc", "-c", commands], work / "bmc.log", remaining + 30)
+    text = (work / "bmc.log").read_text()
+    elapsed = time.time() - start
+    if status not in (0, 124):
+        return "error", elapsed, f"ABC exit {status}"
+    found = re.search(r"Output 0 of miter .* was asserted in frame (\d+)", text)
+    if found:
+        return "failed", elapsed, f"{step}, counterexample in frame {found.group(1)}"
+    reached = re.search(r"^No output asserted in (\d+) frames", text, re.M)
+    return "undecided", elapsed, f"{step}, no counterexample in {reached.group(1) if reached else 'any'} frames"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", default=".")
     parser.add_argument("--build", default="build/formal")
-    parser.add_argument("--timeout", type=int, default=280)
+    parser.add_argument("--timeout", type=int, help="seconds per proof (default: its own, else 280)")
     parser.add_argument("--bad", action="store_true", help="run the proofs that must fail")
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args()
@@ -180,7 +236,8 @@ def main():
     results = []
     for index, name in enumerate(names, 1):
         print(f"mutant proofs: [{index}/{len(names)}] {name} ...", flush=True)
-        outcome, elapsed, detail = prove(name, root, build, arguments.timeout)
+        timeout = arguments.timeout or PROOFS[name].get("timeout", 280)
+        outcome, elapsed, detail = prove(name, root, build, timeout)
         expected = PROOFS[name]["expect"]
         passed = outcome == expected
         results.append((name, outcome, expected, elapsed, detail, passed))
