@@ -260,8 +260,7 @@ partition asks for the reduced rate again after the reset. Clock periods that
 meet ``ch_rst_n``, or that start within 20 ns of its release, are left out of
 the 2.5 ns rule, because the reset may return the switch to full rate at any
 point of a change. The bias bit of a flip's answer is not checked, because the
-specification gives it no meaning for flips. Gate-level runs were not made,
-because no netlist was available.
+specification gives it no meaning for flips.
 
 Top bench
 ---------
@@ -574,7 +573,9 @@ run list can afford, and the others are argued but not proved.
        given that ``rate_value`` changes only after a cycle in which
        ``rate_request`` is low. The proof of that rule on the lookup
        pipeline, make mutant-proofs (rate_value_held), is undecided within
-       its time limit, so the mutant stays a survivor.
+       its time limit, as is a second attempt by k-induction with a
+       strengthened invariant (Known misses), so the mutant stays a
+       survivor.
    * - bit 20 of the channel 0 lookup counter stuck at 0
      - Stays. A read of the counter shows the bit, but only after
        2\ :sup:`20` lookups on one channel. A channel answers at most one
@@ -730,3 +731,53 @@ from the repository root, for example::
 The C++ build takes about six minutes with three jobs. While you work on the
 bench, add ``-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"`` to bring
 it under a minute, at about a third of the speed.
+
+Known misses
+------------
+
+Both testbenches are locked from release 1.0 on, so that later layouts are
+judged by the same runs. A weakness found from then on is listed here, and
+the benches are not changed. These items are not met or not shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure or reason
+   * - top mutant survivors
+     - The sign-off mutant check passes (26 of 30 and 16 of 20), but
+       ``make mutant-proofs`` fails. Of the eight survivors, one is proved
+       to change no output, one is proved only under the rule
+       ``rate_value_held``, and the others stay as the table under Mutants
+       says.
+   * - proof of ``rate_value_held``
+     - Undecided. Two methods were tried, each under a stated time limit. ``make
+       mutant-proofs`` runs property-directed reachability on a gate-level
+       abstraction of the lookup pipeline for 280 s, then BMC. ``python3
+       formal/prove.py rate_value_held_invariant`` tries to prove the rule together
+       with a strengthened invariant (``formal/harness/rate_value_held_invariant.sv``:
+       the command ring holds at most one set-rate word and only while
+       ``rate_issued`` is set, each pipeline stage's kind agrees with its word
+       and with the ring, the flip unit's state is legal, and the parked
+       table's slots, lists and counts agree) by k-induction at depth 1
+       within 900 s. Its base case holds, the inductive step was not decided
+       within the limit (878 s), and BMC in the time left found no
+       counterexample. Two broken copies show that the method fails on a
+       wrong invariant: one that allows a set-rate word in the ring only
+       while ``rate_issued`` is clear gave a counterexample by BMC after
+       199 s, and one that asks for ``rate_issued`` always set gave one in
+       frame 1 within 30 s.
+   * - the partition bench's old base at ``core_rst_n``
+     - The memory check stops accepting the old base as soon as
+       ``core_rst_n`` falls during a set-base drain, while the pipeline sees
+       the reset only after its synchroniser. A fill issued in those cycles
+       on the old base would be flagged as outside the table. No run of the
+       run lists meets it (Limits of the bench, partition bench).
+   * - the set-base run in the ECO's run lists
+     - ``+test=base_invalidate`` takes the place of one random seed in each
+       ECO run list, because the bench check runs at most 12 runs. The
+       dropped seeds passed on the ECO's RTL when run by hand.
+   * - cells of each unit
+     - They come from a second synthesis with the units kept as modules
+       (``make unit-cells``), which counts 10% (partition) and 4% (top) more
+       cells than the flat netlists. The shares are estimates.
