@@ -766,7 +766,13 @@ the benches are not changed. These items are not met or not shown.
        wrong invariant: one that allows a set-rate word in the ring only
        while ``rate_issued`` is clear gave a counterexample by BMC after
        199 s, and one that asks for ``rate_issued`` always set gave one in
-       frame 1 within 30 s.
+       frame 1 within 30 s. The step is slow because the parked table's list and member
+       facts follow ``head`` and ``slot_next`` through 48-way selects. Each
+       fact checked alone, with every fact assumed one cycle earlier, was
+       proved for the ring, flip unit, stages, slot holders, counts, line 0's
+       list and slots 0 to 2 (up to 421 s each), and the other 7 lists and
+       45 slots were not checked. Those single-fact checks are no proof of
+       the rule.
    * - the partition bench's old base at ``core_rst_n``
      - The memory check stops accepting the old base as soon as
        ``core_rst_n`` falls during a set-base drain, while the pipeline sees
