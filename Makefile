@@ -48,6 +48,17 @@ clock-tree-check:
 clock-tree-check-bad:
 	@$(ROOT)/checks/clock_tree_check_bad --threads 1
 
+# Cells that the layout adds at both levels, and the layout targets across
+# them, from the levels' last sign-off runs and the clock tree check
+.PHONY: layout-cells layout-targets layout-targets-bad
+layout-cells: channel-layout-cells top-layout-cells
+
+layout-targets: layout-cells
+	@$(ROOT)/checks/layout_targets
+
+layout-targets-bad:
+	@$(ROOT)/checks/layout_targets_bad
+
 # The top's DRC markers against the outlines of the SRAMs nested in the
 # partitions, from the top's last sign-off run
 .PHONY: drc-markers-check drc-markers-check-bad
@@ -216,7 +227,7 @@ LATE_INPUTS = $(COMMON_INPUTS) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/routing_check
 
 level-cts: level-place
 	@$(STAGE) cts $(RESULTS_DIR)/cts.stamp $(RESULTS_DIR)/cts.odb \
-	  --in $(RESULTS_DIR)/place.stamp $(FLOW_DIR)/cts.tcl $(LATE_INPUTS) \
+	  --in $(RESULTS_DIR)/place.stamp $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_order.tcl $(LATE_INPUTS) \
 	  -- $(call ROUTE_STAGE,cts)
 	@grep -h -E '^cts \w+:' $(RESULTS_DIR)/reports/cts.rpt | sed 's/^/   /'
 
@@ -255,6 +266,22 @@ level-final: level-eco
 	    -- $(call ROUTE_STAGE,clock_report) || exit 1; \
 	done
 	@grep -h -E '^final \w+:' $(RESULTS_DIR)/reports/final.rpt | sed 's/^/   /'
+
+# Hold cells by endpoint group, and the cells that the layout adds by kind
+# The power figures come from the level's last sign-off run, where there is one.
+.PHONY: level-hold-report level-layout-cells
+level-hold-report: level-final
+	@HOLD_REPORT_STAGE=final $(STAGE) hold_report $(RESULTS_DIR)/hold_report.stamp \
+	  $(RESULTS_DIR)/reports/final_hold_cells.rpt \
+	  --in $(RESULTS_DIR)/final.stamp $(FLOW_DIR)/hold_report.tcl $(COMMON_INPUTS) \
+	  -- $(PNR) $(FLOW_DIR)/hold_report.tcl
+	@tail -n 1 $(RESULTS_DIR)/reports/final_hold_cells.rpt | sed 's/^/   /'
+
+LAYOUT_POWER = $(wildcard $(ROOT)/build/signoff/$(DESIGN)/power/instances.tsv)
+level-layout-cells: level-hold-report
+	@$(ROOT)/checks/layout_cells --level $(DESIGN) --def $(RESULTS_DIR)/final.def \
+	  --synth $(RESULTS_DIR)/synth.v --lef $(SC_LEF) --hold $(RESULTS_DIR)/reports/final_hold_cells.rpt \
+	  $(if $(LAYOUT_POWER),--power $(LAYOUT_POWER)) --out $(RESULTS_DIR)/reports/layout_cells.rpt
 
 endif
 

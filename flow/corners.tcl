@@ -42,10 +42,13 @@ proc add_repair_modes {estimate} {
 # Repair hold with the delay cells
 # The memory read data needs about 290 ps of padding at FF, where a buffer
 # gives 17 ps, so the HB delay cells that the kit settings bar are freed for
-# hold repair alone.
+# hold repair alone. Hold repair keeps the setup margin, because without it
+# the top's hold cells on the core-side inputs, which shift needs, took the
+# setup slack after global routing from +44 ps to +1 ps.
 proc repair_hold {} {
   unset_dont_use $::env(HOLD_DELAY_CELLS)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) {*}[hold_repair_options]
   set_dont_use $::env(HOLD_DELAY_CELLS)
 }
 

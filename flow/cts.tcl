@@ -169,6 +169,9 @@ if {$forwarded_port ne ""} {
     $::env(FORWARDED_CLOCK_PORT) [$chosen getName] $chosen_arrival $mean]
 }
 
+# Order the scan chains along the tree
+source $::env(FLOW_DIR)/scan_order.tcl
+
 # Delay the partitions' shift clock
 # In shift the partitions' channel registers take scan_clk at their own
 # scan_clk pins, which the tree reaches about 240 ps before the top's
@@ -252,6 +255,28 @@ foreach bterm [$block getBTerms] {
 if {[llength $partition_nets] > 0} {
   unset_dont_touch [get_nets $partition_nets]
   puts "Left [llength $partition_nets] ports that go straight to a partition pin unbuffered"
+}
+
+# Make the buffers of the listed ports delay cells
+# These ports' data changes right after the clock edge that the registers
+# behind them capture, so they need hold delay on every bit. As the port's
+# own buffer, one delay cell gives it, where hold repair would string two or
+# three more cells behind a plain buffer. The cells are kept from repair.
+set delay_buffers {}
+if {$::env(PORT_DELAY_PORTS) ne ""} {
+  set delay_master [[ord::get_db] findMaster $::env(PORT_DELAY_CELL)]
+  foreach port [get_ports $::env(PORT_DELAY_PORTS)] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst swapMaster $delay_master
+        lappend delay_buffers [$inst getName]
+      }
+    }
+  }
+  set_dont_touch [get_cells $delay_buffers]
+  puts "Made the buffers of [llength $delay_buffers] ports $::env(PORT_DELAY_CELL) delay cells"
 }
 detailed_placement
 

@@ -127,7 +127,7 @@ proc add_lockup {chain index from_net launch_clock near_inst} {
 }
 
 # Stitch each chain
-set report [open $results/scan/chains.txt w]
+set report [open $results/scan/placed_chains.txt w]
 set lockups 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set in_term [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
@@ -194,4 +194,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $report
 global_connect
-puts "Stitched $chains chains with $lockups lockup latches (scan/chains.txt)"
+puts "Stitched $chains chains with $lockups lockup latches (scan/placed_chains.txt)"
