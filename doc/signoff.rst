@@ -72,9 +72,9 @@ settings as the frozen design. The partition's has a ``[frozen]`` table
 against the frozen layout's DEF and goals on the size of the change (at most
 150 cells added, 40 removed and 20 moved). The top's has no ``[frozen]``
 table, because the command refuses a start equal to the final layout, and a
-goal holds its placed cells at the frozen top's 41,115. Their run lists hold
-``+test=base_invalidate`` (Verification document). The run record is
-``runs/eco_base_invalidate.rst``.
+goal holds its placed cells at the frozen top's count. Their run lists hold
+``+test=base_invalidate`` (Verification document). Its run record is
+Set-base invalidation by ECO.
 
 The own checks run on the changed layouts through targets named
 ``eco-CHECK`` (``make eco-channel-scan-check``, ``eco-top-reset-check``,
@@ -136,6 +136,23 @@ check then fails for that fault.
        top's pin to every sink of both levels, 600 ps and 100 ps; the slew
        at every tree pin where an SDC limits clock slew (none does)
      - one sink's clock wire delayed by 200 ps
+   * - ``layout_targets`` (``make layout-targets``, ``eco-layout-targets``)
+     - reads both levels' sign-off figures, the flow's hold reports, the
+       top's DEF for the number of partitions, and the clock tree check's
+       figures; ``make layout-cells`` before it reports the cells that the
+       layout adds by kind, the hold cells by endpoint and the power by group
+       (``build/LEVEL/reports/layout_cells.rpt``)
+     - hold cells over all levels 5,000, placed cells 115,000, each level's
+       standard cells' power (``power_mw`` less ``macro_power_mw``) at most
+       release 1.0's, setup +20 ps and hold +4 ps at each level, IR drop
+       0.9% and 1.8%, flat ``ch_clk`` insertion 330 ps, ``core_clk`` 600 ps
+       and 100 ps, die areas unchanged; the SLVT share is printed
+     - one broken input for each kind of target: too many hold or placed
+       cells, more power, less setup slack, a late ``ch_clk`` tree, a missing
+       figure and a missing file
+
+The placed cells, slack and IR drop are also goals of the sign-off
+configurations, so the command itself fails a level that misses them.
 
 The scan and reset checks run the simulator with zero delays, so they show
 the chains' order and the reset structure, not shift timing, which the

@@ -7,3 +7,23 @@ design = "designs/btc_channel.json"
 synth = "build/btc_channel/synth.v"
 def = "build/btc_channel/final.def"
 gds = "build/btc_channel/final.gds"
+
+# Release 1.1 targets
+# Four partitions and the top place at most 115,000 cells, 4 x 19,000 and
+# 39,000. The slack and drop keep the room that the Design plan holds for an
+# ECO (Margins held for an ECO).
+[[goal]]
+figure = "placed_cells"
+max = 19000
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.004
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.9

@@ -15,3 +15,23 @@ name = "btc_channel"
 lef = "build/btc_channel/abstract/btc_channel.lef"
 gds = "build/btc_channel/final.gds"
 lib = { slow = "build/btc_channel/abstract/btc_channel_SS.lib", typical = "build/btc_channel/abstract/btc_channel_TT.lib", fast = "build/btc_channel/abstract/btc_channel_FF.lib" }
+
+# Release 1.1 targets
+# Four partitions and the top place at most 115,000 cells, 4 x 19,000 and
+# 39,000. The slack and drop keep the room that the Design plan holds for an
+# ECO (Margins held for an ECO).
+[[goal]]
+figure = "placed_cells"
+max = 39000
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.004
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.8

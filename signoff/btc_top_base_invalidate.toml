@@ -23,5 +23,20 @@ report = "build/signoff/btc_channel_base_invalidate/report.json"
 # frozen top's count.
 [[goal]]
 figure = "placed_cells"
-min = 41115
-max = 41115
+min = 36645
+max = 36645
+
+# Release 1.1 targets
+# The slack and drop keep the room that the Design plan holds for an
+# ECO (Margins held for an ECO).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.004
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.8

@@ -56,6 +56,20 @@ eco-base-invalidate-views: eco-base-invalidate
   eco-channel-reset-check eco-channel-reset-check-bad eco-top-reset-check eco-top-reset-check-bad \
   eco-drc-markers-check eco-drc-markers-check-bad eco-flat-timing eco-flat-timing-bad \
   eco-clock-tree-check eco-clock-tree-check-bad
+# Hold cells and layout targets of the changed layouts
+.PHONY: eco-layout-targets eco-layout-targets-bad
+ECO_TARGETS = --channel-report $(ECO_SIGNOFF_CHANNEL)/report.json --top-report $(ECO_SIGNOFF_TOP)/report.json \
+  --channel-hold $(ECO_CHANNEL)/reports/final_hold_cells.rpt --top-hold $(ECO_TOP)/reports/final_hold_cells.rpt \
+  --channel-def $(ECO_CHANNEL)/final.def --top-def $(ECO_TOP)/final.def \
+  --clock-figures $(ECO_BUILD)/check_timing/clock_tree/clock_tree_figures.json --baseline eco
+eco-layout-targets: eco-base-invalidate
+	@HOLD_REPORT_STAGE=final $(ECO_CHANNEL_MAKE) level-script SCRIPT=$(FLOW_DIR)/hold_report.tcl
+	@HOLD_REPORT_STAGE=final $(ECO_TOP_MAKE) level-script SCRIPT=$(FLOW_DIR)/hold_report.tcl
+	@$(ROOT)/checks/layout_targets $(ECO_TARGETS)
+
+eco-layout-targets-bad:
+	@$(ROOT)/checks/layout_targets_bad $(ECO_TARGETS) --work $(ECO_BUILD)/check_timing/layout_targets_bad
+
 eco-channel-layout-check eco-channel-layout-check-bad: eco-channel-%: eco-base-invalidate
 	@$(ECO_CHANNEL_MAKE) eco-level-$*
 eco-top-layout-check eco-top-layout-check-bad: eco-top-%: eco-base-invalidate
