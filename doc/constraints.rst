@@ -316,7 +316,8 @@ the port whose arrival, plus the port buffer and its wire (25 ps), comes
 closest to the mean clock arrival at the registers. The clock pins stand
 together at the centre of the south row, so the switch, the tree's root and
 the tap sit beside the memory port registers. In the sign-off runs of
-``525aac7`` and ``85b12a6`` (runs/closure.rst):
+``525aac7`` and ``85b12a6`` (run record Closure of the margins, the memory
+port's hold and the ECO stage):
 
 .. list-table::
    :header-rows: 1
@@ -340,9 +341,31 @@ the tap sit beside the memory port registers. In the sign-off runs of
      - +8.6 ps, +5.7 ps
      - +41.5 ps, +9.2 ps
 
-The outputs now leave with their clock, so the top gives about one delay
-cell to each memory output bit (731 cells in all) to keep 10 ps of hold
-against ``memK_clk``.
+The outputs now leave with their clock. Release 1.0 gave about one delay
+cell to each of the top's memory output bits (731 cells in all), because the
+router's hold repair also padded ends that already met the 10 ps margin. With
+the repair padding only ends that miss the margin, the outputs need none.
+
+The read data's port buffers are HB4 delay cells (``PORT_DELAY_PORTS`` in
+``flow/btc_channel.cfg``), which the repair leaves alone. Each bit needs a
+port buffer anyway, and as a delay cell it gives about 40 ps at FF, so the
+fill beat register, whose clock gate puts it about 8 ps after the registers'
+mean arrival, holds without further cells. The setup cost is about 40 ps at
+SS on paths that have over 400 ps to spare. In the sign-off runs of release
+1.0 and of the layouts after it (run record Area recovery on the frozen RTL):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Release 1.0
+     - Delay cells as port buffers
+   * - hold cells, all
+     - 1,753
+     - 60
+   * - hold cells on the memory inputs
+     - 348
+     - 0
 
 The memory pins of partition K lie directly above the top's ``memK_*``
 ports, so the wire between them is a few micrometres long. What the top adds

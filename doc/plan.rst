@@ -192,7 +192,11 @@ has eight. Chain ``2K+j`` of the top runs from ``scan_in[2K+j]`` straight
 into chain ``j`` of ``u_channelK``, as the RTL wires it, and from that
 chain's ``scan_out`` through a lockup latch and about 1,070 top registers to
 ``scan_out[2K+j]``. A lockup latch is placed wherever a chain passes between
-clock trees. The stitch leaves the partitions' scan inputs on the ports, so
+clock trees. Placement divides the flops among the chains by rows, and once
+the clock tree is built, each run of flops between two lockups is put in the
+order of the tree, so that flops on one leaf follow each other and hold
+needs no padding on the links (run record Area recovery on the frozen RTL,
+Scan links). The stitch leaves the partitions' scan inputs on the ports, so
 that the routed netlist differs from the RTL only at the scan outputs. The kit's scan flop has only an inverted output, so the data is
 inverted once per flop along a chain, and the scan shift test must expect
 that.
