@@ -111,44 +111,33 @@ proc order_run {insts start_x start_y} {
   return $ordered
 }
 
-# Remove buffers and inverters that drive nothing once the links have moved
-proc order_remove_unloaded {} {
+# Remove the buffers and inverters left driving nothing once the links moved
+# Only the nets that scan inputs were taken from are followed, back through
+# the cells that drove them.
+proc order_remove_unloaded {names} {
   global block
   set removed 0
-  set again 1
-  while {$again} {
-    set again 0
-    foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set loaded 0
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} {
-          continue
-        }
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
-          set loaded 1
-        }
-      }
-      if {!$loaded} {
-        set nets {}
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend nets [$iterm getNet]
-          }
-        }
-        odb::dbInst_destroy $inst
-        foreach net $nets {
-          if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-            odb::dbNet_destroy $net
-          }
-        }
-        incr removed
-        set again 1
-      }
+  while {[llength $names] > 0} {
+    set names [lassign $names name]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
     }
+    set pins [$net getITerms]
+    if {[llength [$net getBTerms]] > 0 || [llength $pins] != 1 || ![[lindex $pins 0] isOutputSignal]} {
+      continue
+    }
+    set driver [[lindex $pins 0] getInst]
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} {
+      lappend names [$input getName]
+    }
+    incr removed
   }
   return $removed
 }
@@ -164,6 +153,7 @@ close $stream
 # Reorder each run of flops between lockups and rewire its links
 set runs 0
 set changed 0
+set old_links {}
 set new_entries {}
 set index 0
 while {$index < [llength $entries]} {
@@ -210,7 +200,9 @@ while {$index < [llength $entries]} {
 
   # Rewire the links
   foreach inst $ordered {
-    [$inst findITerm SI] disconnect
+    set pin [$inst findITerm SI]
+    lappend old_links [[$pin getNet] getName]
+    $pin disconnect
   }
   set link $in_net
   foreach inst $ordered {
@@ -229,7 +221,7 @@ while {$index < [llength $entries]} {
   }
 }
 
-set removed [order_remove_unloaded]
+set removed [order_remove_unloaded [lsort -unique $old_links]]
 set stream [open $results/scan/chains.txt w]
 foreach entry $new_entries {
   puts $stream [join $entry "\t"]
