@@ -116,6 +116,7 @@ foreach inst [$block getInsts] {
   set area [expr {$area + $cell_area}]
 }
 
+file mkdir $results/reports
 set report [open $results/reports/${stage}_hold_cells.rpt w]
 set lines {}
 foreach key [array names count] {
