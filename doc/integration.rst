@@ -175,8 +175,11 @@ The macro has eight chains, ``scan_in[i]`` to ``scan_out[i]``, shifted by
 ``scan_clk`` at up to 100 MHz with ``scan_mode`` and ``scan_en`` high and every
 reset released. Chain ``2K+j`` first runs through chain ``j`` of partition K
 (2,693 flops) and then through about 1,070 of the top's flops, 3,763 to 3,765
-flops in all. The kit's scan flop has only an inverted output, so the data
-is inverted once per flop. The clock switches' registers are off the chains.
+flops in all. The order of the flops within a chain follows the clock tree
+and changes with the layout, so take it from the netlist of the release, or
+from ``scan/chains.txt`` beside each level's build. The kit's scan flop has
+only an inverted output, so the data is inverted once per flop. The clock
+switches' registers are off the chains.
 
 Resets
 ------
@@ -270,9 +273,9 @@ own grid above M8 is not part of this share.
 Deliverables
 ------------
 
-Release 1.0 hands off the set-base ECO's design: the frozen layouts with the
-set-base invalidation taken on by each partition (Sign-off document,
-Functional ECO). On it a set-base command empties the channel's cache, so a
+Releases 1.0 and 1.1 hand off the set-base ECO's design: the frozen
+layouts with the set-base invalidation taken on by each partition (Sign-off
+document, Functional ECO). On it a set-base command empties the channel's cache, so a
 lookup returns the bias of the table in force at its place in the request
 order and you can move a table by writing ``CH_BASE``\ K alone. On the
 frozen layouts a lookup after a set-base can still return a line cached from
@@ -341,7 +344,7 @@ partitions'.
 Known limitations
 -----------------
 
-* The top is not signed off, although release 1.0 is declared. The
+* The top is not signed off, although releases 1.0 and 1.1 are declared. The
   partition passes the sign-off command as a whole. The top passes every
   check but ``drc``, whose ``M4.W.3`` markers all lie inside the SRAMs
   nested in the partitions, where the command does not draw those SRAMs.

@@ -161,6 +161,6 @@ sign-off command's shift mode judges.
 Results
 -------
 
-The results of the last ``make signoff`` are in the run record First full
-sign-off, with the commit that they come from. What misses its target is
+The results of the last ``make signoff`` are in the run record Release 1.1,
+with the commit that they come from. What misses its target is
 listed in ``signoff/pending`` with its figure and cause.

@@ -291,8 +291,87 @@ Runs that failed on the way
   ``wdata_in[29]`` of ``u_ingress_host0``, reached by a slew buffer 40 um
   away. The layouts after the setup fix routed clean.
 
+Result
+------
+
+Sign-off runs of the layouts after these fixes, in the whole ``make
+signoff`` from a clean checkout of ``21a8a79`` (run record Release 1.1), and
+``make layout-targets`` on them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.0
+     - After the fixes
+   * - hold cells, all levels
+     - 5,000
+     - 11,656
+     - 852 (4 x 60 + 612)
+   * - placed cells, all levels
+     - 115,000
+     - 122,555
+     - 111,973 (4 x 18,832 + 36,645)
+   * - standard cells' power, partition and top
+     - no higher than 1.0
+     - 5.703 and 10.132 mW
+     - 5.642 and 10.074 mW
+   * - setup slack at sign-off, partition and top
+     - +20 ps
+     - +41.5 and +33.1 ps
+     - +51.4 and +27.3 ps
+   * - hold slack at sign-off, partition and top
+     - +4 ps
+     - +9.2 and +9.4 ps
+     - +6.6 and +4.9 ps
+   * - IR drop, partition and top
+     - 0.9% and 1.8%
+     - 0.72% and 1.31%
+     - 0.44% and 1.31%
+   * - flat ``ch_clk`` insertion
+     - 330 ps
+     - 306.9 ps
+     - 307.3 ps
+
+.. list-table:: Cells added by the layout after the fixes
+   :header-rows: 1
+
+   * - Kind
+     - Partition
+     - Top
+   * - hold
+     - 60
+     - 612
+   * - clock tree
+     - 510
+     - 1,340
+   * - setup repair
+     - 933
+     - 1,791
+   * - slew and capacitance repair
+     - 597
+     - 1,514
+   * - port buffers
+     - 660
+     - 2,566
+   * - scan lockups and tie cells
+     - 97
+     - 492
+   * - in all
+     - 2,857
+     - 8,315
+
+The top's remaining hold cells lie mostly between registers (417) and on the
+core-side inputs (79). The top's clock tree has 172 more buffers than in
+1.0, and its clock power rose from 2.70 to 2.81 mW, which the cells that
+went away more than make up.
+
 Not tried
 ---------
+
+* The repair buffers for setup, slew and capacitance, and sizing down in the
+  ECO stage, because the targets were met without them.
 
 * Each SRAM clock pin has a BUFx4 of its own, and the tree builder then
   drives that net with a BUFx12, so each SRAM clock pin costs about

@@ -363,3 +363,41 @@ are in the files beside this one.
      - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
      - 20,360 (20,440 ECO) and 41,115 placed
      - Release 1.0
+   * - scan order along the tree, hold repair for misses only, read data
+       delay cells, hold repair keeping the setup margin
+     - ``49be8d1``
+     - both
+     - partition SIGNOFF FAIL on ``record`` alone (figures moved from the
+       recorded ones), top ``drc`` open and ``record``
+     - +51.4 ps, +27.3 ps
+     - 0
+     - +6.6 ps, +4.9 ps
+     - 0
+     - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
+     - 18,832 and 36,645 placed; 60 and 612 hold cells
+     - Area recovery on the frozen RTL
+   * - make signoff with the set-base ECO, clean checkout
+     - ``21a8a79``
+     - both, frozen and ECO
+     - partitions SIGNOFF PASS, tops SIGNOFF OPEN (``drc`` only); 43 of 47
+       steps, the two ``eco_layout_targets`` steps passing when run again
+       with ``ae12c7d``
+     - +51.4 ps, +27.3 ps (flat +27.7 ps)
+     - 0
+     - +6.6 ps (+6.6 ps ECO), +4.9 ps (flat +4.9 ps)
+     - 0
+     - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
+     - 18,832 (18,911 ECO) and 36,645 placed
+     - Release 1.1
+   * - release runs, all four configurations
+     - ``21a8a79``
+     - both, frozen and ECO
+     - partitions SIGNOFF PASS, tops SIGNOFF FAIL (``drc`` only, a release
+       admits no pending row)
+     - +51.4 ps, +27.3 ps
+     - 0
+     - +6.6 ps, +4.9 ps
+     - 0
+     - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
+     - 18,832 (18,911 ECO) and 36,645 placed
+     - Release 1.1
