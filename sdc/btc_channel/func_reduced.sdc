@@ -1,7 +1,9 @@
 # Channel partition at reduced rate
 
+source [file join [file dirname [info script]] grade.sdc]
+
 # Create the pin clocks
-create_clock -name mem_hi -period 937.5 [get_ports mem_hi_clk]
+create_clock -name mem_hi -period $full_period [get_ports mem_hi_clk]
 create_clock -name mem_lo -period 1250 [get_ports mem_lo_clk]
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 
@@ -11,7 +13,7 @@ create_generated_clock -name ch_clk -source [get_ports mem_lo_clk] -master_clock
 create_generated_clock -name ch_clk_out -source [get_pins -hierarchical *u_clock_switch?u_merge/Y] -master_clock ch_clk -divide_by 1 [get_ports mem_clk]
 
 # Set the uncertainty
-set_clock_uncertainty -setup 28 [get_clocks mem_hi]
+set_clock_uncertainty -setup $full_setup_uncertainty [get_clocks mem_hi]
 set_clock_uncertainty -setup 38 [get_clocks {mem_lo ch_clk ch_clk_out}]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [all_clocks]

@@ -1,10 +1,12 @@
 # Channel partition in scan shift
 
+source [file join [file dirname [info script]] grade.sdc]
+
 # Create the pin clocks
 # The top feeds the tester clock to both scan_clk and core_clk in shift, so one clock is created on both pins.
 create_clock -name scan_clk -period 10000 [get_ports {scan_clk core_clk}]
 # The clock switch's enable flops and their synchronisers stay on the memory clocks in shift.
-create_clock -name mem_hi -period 937.5 [get_ports mem_hi_clk]
+create_clock -name mem_hi -period $full_period [get_ports mem_hi_clk]
 create_clock -name mem_lo -period 1250 [get_ports mem_lo_clk]
 
 # Create the channel clocks

@@ -1,10 +1,12 @@
 # Top in scan shift
 
+source [file join [file dirname [info script]] grade.sdc]
+
 # Create the pin clocks
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 # The clock switches in the partitions keep their enable flops and synchronisers on the memory clocks in shift.
 foreach channel {0 1 2 3} {
-  create_clock -name mem_hi$channel -period 937.5 [get_ports mem${channel}_hi_clk]
+  create_clock -name mem_hi$channel -period $full_period [get_ports mem${channel}_hi_clk]
   create_clock -name mem_lo$channel -period 1250 [get_ports mem${channel}_lo_clk]
 }
 
