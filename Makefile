@@ -95,6 +95,12 @@ top-%: channel-abstract
 
 ifneq ($(LEVEL),)
 include $(FLOW_DIR)/$(LEVEL).cfg
+# A speed grade other than the base one changes some settings of each level
+SPEED_GRADE ?=
+export SPEED_GRADE
+ifneq ($(SPEED_GRADE),)
+include $(FLOW_DIR)/$(LEVEL)_$(SPEED_GRADE).cfg
+endif
 
 export DESIGN
 export RESULTS_DIR = $(ROOT)/build/$(LEVEL)
@@ -244,11 +250,27 @@ level-eco: level-route
 	  -- $(call ROUTE_STAGE,eco)
 	@grep -h -E '^eco \w+:' $(RESULTS_DIR)/reports/eco.rpt | sed 's/^/   /'
 
+# Return logic cells with slack to slower, less leaky twins, where a level
+# sets LEAKAGE_RECOVERY
+LEAKAGE_RECOVERY ?= 0
+ifeq ($(LEAKAGE_RECOVERY),1)
+export FINAL_SOURCE_STAGE = leakage
+else
+export FINAL_SOURCE_STAGE = eco
+endif
+.PHONY: level-leakage
+level-leakage: level-eco
+	@$(STAGE) leakage $(RESULTS_DIR)/leakage.stamp $(RESULTS_DIR)/leakage.odb \
+	  --in $(RESULTS_DIR)/eco.stamp $(FLOW_DIR)/leakage_recovery.tcl $(LATE_INPUTS) \
+	  -- $(call ROUTE_STAGE,leakage_recovery)
+	@grep -h -E '^leakage \w+:' $(RESULTS_DIR)/reports/leakage.rpt | sed 's/^/   /'
+	@sed -n '1,3p' $(RESULTS_DIR)/reports/leakage_recovery.rpt | sed 's/^/   /'
+
 # The GDS holds the kit's cell layouts, and the SRAM cells stay empty because
 # the kit gives them LEF views only
-level-final: level-eco
+level-final: level-$(FINAL_SOURCE_STAGE)
 	@$(STAGE) final $(RESULTS_DIR)/final.stamp $(RESULTS_DIR)/final.odb \
-	  --in $(RESULTS_DIR)/eco.stamp $(FLOW_DIR)/finish.tcl $(LATE_INPUTS) \
+	  --in $(RESULTS_DIR)/$(FINAL_SOURCE_STAGE).stamp $(FLOW_DIR)/finish.tcl $(LATE_INPUTS) \
 	  -- $(call ROUTE_STAGE,finish)
 	@$(STAGE) gds $(RESULTS_DIR)/gds.stamp $(RESULTS_DIR)/final.gds \
 	  --in $(RESULTS_DIR)/final.stamp $(FLOW_DIR)/gds.py $(LAYOUT_TECH) $(GDS_CELLS) \
@@ -290,6 +312,9 @@ include $(FLOW_DIR)/views.mk
 
 # Set-base invalidation, an ECO on the frozen layouts
 include $(ROOT)/eco/base_invalidate/eco.mk
+
+# LPDDR5X-9600 speed grade, a new layout of both levels
+include $(FLOW_DIR)/grade_9600.mk
 
 # Read the views back and time the top on the partition's per-mode models,
 # those of the design handed off (the set-base ECO's) and those of the frozen

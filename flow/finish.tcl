@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
-load_repair_corners eco
+load_repair_corners $::env(FINAL_SOURCE_STAGE)
 
 # Check the routed layout once more
 check_placement -verbose
