@@ -1,17 +1,5 @@
-# Channel partition sign-off settings, shared by the frozen design and its ECOs
-
-# Modes, the main one first
-[[mode]]
-name = "func_full"
-sdc = ["sdc/btc_channel/func_full.sdc"]
-
-[[mode]]
-name = "func_reduced"
-sdc = ["sdc/btc_channel/func_reduced.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["sdc/btc_channel/scan_shift.sdc"]
+# Channel partition sign-off settings, shared by the frozen design, its ECOs
+# and every speed grade
 
 # SRAM macros
 # The kit gives their LEF and Liberty. The models are the project's own, because the kit's fakeregfile models have the wrong ports.
@@ -27,24 +15,8 @@ model = ["macros/fakeram_256x128.sv"]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.sv"]
 
-# Port budgets
+# Port budgets of the core side and of shift
 # Derived from the top's budgets in Timing constraints, Port budgets.
-[[timing.port]]
-name = ["mem_*"]
-modes = ["func_full"]
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.4]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = ["mem_*"]
-modes = ["func_reduced"]
-input_ns = [0.0, 0.57]
-output_ns = [0.0, 0.525]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
 [[timing.port]]
 name = ["req_*", "rsp_*", "core_clk", "core_rst_n", "ch_rst_n", "scan_*"]
 modes = ["func_full", "func_reduced"]

@@ -1,6 +1,6 @@
 # Channel partition sign-off
 
-include = ["signoff/btc_channel.limits.toml", "signoff/btc_channel.setup.toml"]
+include = ["signoff/btc_channel.limits.toml", "signoff/btc_channel.grade.toml", "signoff/btc_channel.setup.toml"]
 design = "designs/btc_channel.json"
 
 [files]

@@ -1,6 +1,6 @@
 # Channel partition sign-off with the set-base ECO
 
-include = ["signoff/btc_channel.limits.toml", "signoff/btc_channel.setup.toml"]
+include = ["signoff/btc_channel.limits.toml", "signoff/btc_channel.grade.toml", "signoff/btc_channel.setup.toml"]
 design = "designs/btc_channel_base_invalidate.json"
 
 [files]

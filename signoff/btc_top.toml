@@ -1,6 +1,6 @@
 # Top sign-off
 
-include = ["signoff/btc_top.limits.toml", "signoff/btc_top.setup.toml"]
+include = ["signoff/btc_top.limits.toml", "signoff/btc_top.grade.toml", "signoff/btc_top.setup.toml"]
 design = "designs/btc_top.json"
 
 [files]

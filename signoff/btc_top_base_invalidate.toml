@@ -1,6 +1,6 @@
 # Top sign-off with the set-base ECO
 
-include = ["signoff/btc_top.limits.toml", "signoff/btc_top.setup.toml"]
+include = ["signoff/btc_top.limits.toml", "signoff/btc_top.grade.toml", "signoff/btc_top.setup.toml"]
 design = "designs/btc_top_base_invalidate.json"
 
 [files]
