@@ -62,7 +62,12 @@ def make_variable(settings, variable):
 
 
 def libraries(corner, work):
-    cells = make_variable(["flow/asap7.cfg"], f"LIB_{corner}")
+    # A speed grade's partition may use cells of thresholds that the base grade leaves out
+    settings = ["flow/asap7.cfg"]
+    grade = os.environ.get("SPEED_GRADE", "")
+    if grade:
+        settings += [f"flow/{BLOCK}.cfg", f"flow/{BLOCK}_{grade}.cfg"]
+    cells = make_variable(settings, f"LIB_{corner}")
     macros = []
     for level in (BLOCK, TOP):
         macros += make_variable(["flow/asap7.cfg", f"flow/{level}.cfg"], "MACRO_LIB")
@@ -200,6 +205,7 @@ def sessions(name, options):
                 continue
             environment = {
                 "FLAT_MODE": mode, "FLAT_CORNER": corner, "FLAT_OUT": out, "FLAT_TOP": TOP, "FLAT_BLOCK": BLOCK,
+                "SPEED_GRADE": os.environ.get("SPEED_GRADE", ""),
                 "FLAT_LIBS": " ".join(corner_libraries), "FLAT_NETLISTS": " ".join(netlists),
                 "FLAT_SPEF": spef, "FLAT_SDC": sdc, "FLAT_PATHS": "5",
                 "FLAT_CLOCK_SLEW_LIMIT": "" if options.clock_slew_limit is None else f"{options.clock_slew_limit:g}",

@@ -1,10 +1,12 @@
 # Flat timing at full rate
 
+source sdc/btc_top/grade.sdc
+
 # Create the pin clocks
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 foreach channel {0 1 2 3} {
-  create_clock -name mem_hi$channel -period 937.5 [get_ports mem${channel}_hi_clk]
+  create_clock -name mem_hi$channel -period $full_period [get_ports mem${channel}_hi_clk]
   create_clock -name mem_lo$channel -period 1250 [get_ports mem${channel}_lo_clk]
 }
 
@@ -19,7 +21,7 @@ foreach channel {0 1 2 3} {
 # Set the uncertainty
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 300 [get_clocks reg_clk]
-set_clock_uncertainty -setup 28 [get_clocks {mem_hi* ch_clk*}]
+set_clock_uncertainty -setup $full_setup_uncertainty [get_clocks {mem_hi* ch_clk*}]
 set_clock_uncertainty -setup 38 [get_clocks mem_lo*]
 set_clock_uncertainty -hold 10 [all_clocks]
 
@@ -46,8 +48,8 @@ foreach channel {0 1 2 3} {
   set memory_inputs [get_ports "mem${channel}_cmd_ready mem${channel}_wdata_ready mem${channel}_rdata_valid mem${channel}_rdata_id* mem${channel}_rdata\[*\] mem${channel}_wdone mem${channel}_rate_ack"]
   set memory_outputs [get_ports "mem${channel}_cmd_valid mem${channel}_cmd_write mem${channel}_cmd_id* mem${channel}_cmd_addr* mem${channel}_wdata_valid mem${channel}_wdata\[*\] mem${channel}_rate"]
   set forwarded [at_mean_arrival ch_clk_out$channel]
-  set_input_delay {*}$forwarded -max 375 $memory_inputs
+  set_input_delay {*}$forwarded -max $full_port_budget $memory_inputs
   set_input_delay {*}$forwarded -min 0 $memory_inputs
-  set_output_delay {*}$forwarded -max 375 $memory_outputs
+  set_output_delay {*}$forwarded -max $full_port_budget $memory_outputs
   set_output_delay {*}$forwarded -min 0 $memory_outputs
 }

@@ -1,10 +1,12 @@
 # Flat timing at reduced rate
 
+source sdc/btc_top/grade.sdc
+
 # Create the pin clocks
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 foreach channel {0 1 2 3} {
-  create_clock -name mem_hi$channel -period 937.5 [get_ports mem${channel}_hi_clk]
+  create_clock -name mem_hi$channel -period $full_period [get_ports mem${channel}_hi_clk]
   create_clock -name mem_lo$channel -period 1250 [get_ports mem${channel}_lo_clk]
 }
 
@@ -19,7 +21,7 @@ foreach channel {0 1 2 3} {
 # Set the uncertainty
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 300 [get_clocks reg_clk]
-set_clock_uncertainty -setup 28 [get_clocks mem_hi*]
+set_clock_uncertainty -setup $full_setup_uncertainty [get_clocks mem_hi*]
 set_clock_uncertainty -setup 38 [get_clocks {mem_lo* ch_clk*}]
 set_clock_uncertainty -hold 10 [all_clocks]
 

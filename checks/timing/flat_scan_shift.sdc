@@ -1,11 +1,13 @@
 # Flat timing in scan shift
 
+source sdc/btc_top/grade.sdc
+
 # Create the pin clocks
 # The top's test mux passes scan_clk to the core_clk tree, so the partitions' core_clk pins carry it without a clock of their own.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 # The clock switches keep their enable flops and synchronisers on the memory clocks in shift.
 foreach channel {0 1 2 3} {
-  create_clock -name mem_hi$channel -period 937.5 [get_ports mem${channel}_hi_clk]
+  create_clock -name mem_hi$channel -period $full_period [get_ports mem${channel}_hi_clk]
   create_clock -name mem_lo$channel -period 1250 [get_ports mem${channel}_lo_clk]
 }
 
