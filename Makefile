@@ -48,6 +48,17 @@ clock-tree-check:
 clock-tree-check-bad:
 	@$(ROOT)/checks/clock_tree_check_bad --threads 1
 
+# Phases of the channel clock switch in the LPDDR5X-9600 grade's RTL, over
+# every phase of its sources, with broken copies of the switch that must fail
+.PHONY: clock-switch-check clock-switch-check-bad
+clock-switch-check: grade-9600-rtl
+	@$(ROOT)/checks/clock_switch_check --rtl build/grade_9600/rtl --out build/grade_9600/check_sim/clock_switch \
+	  --hi-ps 833.3 --lo-ps 1250 --threads 2
+
+clock-switch-check-bad: grade-9600-rtl
+	@$(ROOT)/checks/clock_switch_check_bad --rtl build/grade_9600/rtl \
+	  --out build/grade_9600/check_sim/clock_switch_bad --hi-ps 833.3 --lo-ps 1250 --threads 2
+
 # Cells that the layout adds at both levels, and the layout targets across
 # them, from the levels' last sign-off runs and the clock tree check
 .PHONY: layout-cells layout-targets layout-targets-bad
@@ -67,6 +78,24 @@ drc-markers-check:
 
 drc-markers-check-bad:
 	@$(ROOT)/checks/drc_markers_check_bad
+
+# Outline, pins and top floorplan of the LPDDR5X-9600 layouts against the
+# release 1.1 layouts of each level
+# The layouts are built by the grade-9600 targets, which these never run.
+GRADE_9600_LEVELS = btc_channel btc_top
+.PHONY: grade-9600-outline-check grade-9600-outline-check-bad
+grade-9600-outline-check:
+	@status=0; for level in $(GRADE_9600_LEVELS); do \
+	  $(ROOT)/checks/outline_check --level $$level --reference $(ROOT)/build/$$level/final.def \
+	    --layout $(ROOT)/build/grade_9600/$$level/final.def || status=1; \
+	done; exit $$status
+
+grade-9600-outline-check-bad:
+	@status=0; for level in $(GRADE_9600_LEVELS); do \
+	  $(ROOT)/checks/outline_check_bad --reference $(ROOT)/build/$$level/final.def \
+	    --layout $(ROOT)/build/grade_9600/$$level/final.def \
+	    --work $(ROOT)/build/grade_9600/outline_check_bad/$$level || status=1; \
+	done; exit $$status
 
 # Small pictures of both routed levels for the README
 readme-picture: top-final
