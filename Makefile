@@ -329,10 +329,12 @@ level-hold-report: level-final
 	@tail -n 1 $(RESULTS_DIR)/reports/final_hold_cells.rpt | sed 's/^/   /'
 
 LAYOUT_POWER = $(wildcard $(ROOT)/build/signoff/$(DESIGN)/power/instances.tsv)
+LAYOUT_COMPARE =
 level-layout-cells: level-hold-report
 	@$(ROOT)/checks/layout_cells --level $(DESIGN) --def $(RESULTS_DIR)/final.def \
 	  --synth $(RESULTS_DIR)/synth.v --lef $(SC_LEF) --hold $(RESULTS_DIR)/reports/final_hold_cells.rpt \
-	  $(if $(LAYOUT_POWER),--power $(LAYOUT_POWER)) --out $(RESULTS_DIR)/reports/layout_cells.rpt
+	  $(if $(LAYOUT_POWER),--power $(LAYOUT_POWER)) $(foreach item,$(LAYOUT_COMPARE),--compare $(item)) \
+	  --out $(RESULTS_DIR)/reports/layout_cells.rpt
 
 endif
 

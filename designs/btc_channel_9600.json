@@ -40,11 +40,11 @@
     }
   ],
   "bench": {
-    "top": "btc_channel_tb",
+    "top": "btc_channel_tb_9600",
     "files": [
       "tb/common/btc_ref_pkg.sv",
       "tb/common/mem_ctrl_model.sv",
-      "tb/channel/btc_channel_tb.sv"
+      "build/grade_9600/tb/btc_channel_tb_9600.sv"
     ],
     "inc": [],
     "data": [],

@@ -85,9 +85,9 @@
     "files": [
       "tb/common/btc_ref_pkg.sv",
       "tb/common/mem_ctrl_model.sv",
-      "tb/top/top_bench_pkg.sv",
+      "build/grade_9600/tb/top_bench_pkg.sv",
       "tb/top/top_port_monitor.sv",
-      "tb/top/btc_top_tb.sv"
+      "build/grade_9600/tb/btc_top_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -3,23 +3,26 @@
 include = ["signoff/btc_channel_9600.limits.toml", "signoff/btc_channel_9600.grade.toml", "signoff/btc_channel.setup.toml"]
 design = "designs/btc_channel_9600.json"
 
+# The layout judged: final, or eco for the power before leakage recovery
+[vars]
+layout = "final"
+
 [files]
 synth = "build/grade_9600/btc_channel/synth.v"
-def = "build/grade_9600/btc_channel/final.def"
+def = "build/grade_9600/btc_channel/$layout.def"
 gds = "build/grade_9600/btc_channel/final.gds"
 
-# Testbench at the grade's full rate
-# The testbench drives mem_hi_clk at the base grade's 937.5 ps. The same
-# bench, with only that period set to 833.3 ps (written by checks/grade_bench
-# into the build), runs the workload and the rate switch at the grade, and
-# its workload run gives the activity for power and drop.
+# Testbench at the base grade's full rate
+# The grade's bench is the locked testbench with only the full-rate period
+# set to 833.3 ps, in its clock and in the memory controller model's phase and
+# period checks (checks/grade_bench writes the copy into the build), so that
+# the grade's clock is applied and power is taken at the grade's rate. The
+# locked testbench itself, at 937.5 ps, runs the workload and the rate switch
+# on the grade's design as an extra bench.
 [[extra_bench]]
-top = "btc_channel_tb_9600"
-files = ["tb/common/btc_ref_pkg.sv", "tb/common/mem_ctrl_model.sv", "build/grade_9600/tb/btc_channel_tb_9600.sv"]
-plusargs = ["+test=hits +grade=9600", "+test=rate +grade=9600"]
-
-[power]
-workload = "test=hits +grade=9600"
+top = "btc_channel_tb"
+files = ["tb/common/btc_ref_pkg.sv", "tb/common/mem_ctrl_model.sv", "tb/channel/btc_channel_tb.sv"]
+plusargs = ["+test=hits", "+test=rate"]
 
 # Targets of the grade
 # Setup keeps 2% of the 833.3 ps period, the Design plan's ECO margin

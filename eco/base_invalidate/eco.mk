@@ -61,7 +61,7 @@ eco-base-invalidate-views: eco-base-invalidate
 ECO_TARGETS = --channel-report $(ECO_SIGNOFF_CHANNEL)/report.json --top-report $(ECO_SIGNOFF_TOP)/report.json \
   --channel-hold $(ECO_CHANNEL)/reports/final_hold_cells.rpt --top-hold $(ECO_TOP)/reports/final_hold_cells.rpt \
   --channel-def $(ECO_CHANNEL)/final.def --top-def $(ECO_TOP)/final.def \
-  --clock-figures $(ECO_BUILD)/check_timing/clock_tree/clock_tree_figures.json --baseline eco
+  --clock-figures $(ECO_BUILD)/check_timing/flat/clock_tree_figures.json --baseline eco
 eco-layout-targets: eco-base-invalidate
 	@HOLD_REPORT_STAGE=final $(ECO_CHANNEL_MAKE) level-script SCRIPT=$(FLOW_DIR)/hold_report.tcl
 	@HOLD_REPORT_STAGE=final $(ECO_TOP_MAKE) level-script SCRIPT=$(FLOW_DIR)/hold_report.tcl
@@ -108,13 +108,14 @@ eco-drc-markers-check-bad:
 
 # Timing and clock trees across the changed hierarchy, from both levels'
 # sign-off runs of the change
+# Both checks share one set of flat sessions, which the second reuses.
 ECO_FLAT = --top-dir $(ECO_SIGNOFF_TOP) --block-dir $(ECO_SIGNOFF_CHANNEL)
 eco-flat-timing:
 	@$(ROOT)/checks/flat_timing $(ECO_FLAT) --work $(ECO_BUILD)/check_timing/flat --threads 3
 eco-flat-timing-bad:
 	@BAD_WORK=$(ECO_BUILD)/check_timing/flat_timing_bad $(ROOT)/checks/flat_timing_bad $(ECO_FLAT) --threads 1
 eco-clock-tree-check:
-	@$(ROOT)/checks/clock_tree_check $(ECO_FLAT) --work $(ECO_BUILD)/check_timing/clock_tree --threads 3
+	@$(ROOT)/checks/clock_tree_check $(ECO_FLAT) --work $(ECO_BUILD)/check_timing/flat --threads 3
 eco-clock-tree-check-bad:
 	@BAD_WORK=$(ECO_BUILD)/check_timing/clock_tree_check_bad $(ROOT)/checks/clock_tree_check_bad $(ECO_FLAT) --threads 1
 
