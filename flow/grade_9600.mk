@@ -122,12 +122,24 @@ GRADE_TARGETS = --channel-report $(GRADE_SIGNOFF_CHANNEL)/report.json --top-repo
   --channel-hold $(GRADE_CHANNEL)/reports/final_hold_cells.rpt --top-hold $(GRADE_TOP)/reports/final_hold_cells.rpt \
   --channel-def $(GRADE_CHANNEL)/final.def --top-def $(GRADE_TOP)/final.def \
   --clock-figures $(GRADE_BUILD)/check_timing/flat/clock_tree_figures.json --baseline grade_9600
-.PHONY: grade-9600-layout-cells grade-9600-layout-targets grade-9600-layout-targets-bad
+# Release 1.1's power comes from make signoff's runs where they are in the
+# checkout, else from power runs of their own on release 1.1's layouts.
+release_power = $(or $(wildcard $(ROOT)/build/signoff/$(1)/power/instances.tsv),$(ROOT)/build/signoff/$(1).power/power/instances.tsv)
+.PHONY: release-1.1-power grade-9600-layout-cells grade-9600-layout-targets grade-9600-layout-targets-bad
+release-1.1-power:
+	@for level in btc_channel btc_top; do \
+	  if [ -f build/signoff/$$level/power/instances.tsv ]; then \
+	    echo "== $$level: power of make signoff's run"; \
+	  else \
+	    signoff run signoff/$$level.toml --only power --out build/signoff/$$level.power || exit 1; \
+	  fi; \
+	done
+
 grade-9600-layout-cells: grade-9600
 	@$(GRADE_CHANNEL_MAKE) level-layout-cells LAYOUT_POWER=$(ROOT)/$(GRADE_SIGNOFF_CHANNEL)/power/instances.tsv \
-	  LAYOUT_COMPARE="release_1.1=$(ROOT)/build/signoff/btc_channel/power/instances.tsv before_recovery=$(ROOT)/$(GRADE_SIGNOFF_CHANNEL)_eco/power/instances.tsv"
+	  LAYOUT_COMPARE="release_1.1=$(call release_power,btc_channel) before_recovery=$(ROOT)/$(GRADE_SIGNOFF_CHANNEL)_eco/power/instances.tsv"
 	@$(GRADE_TOP_MAKE) level-layout-cells LAYOUT_POWER=$(ROOT)/$(GRADE_SIGNOFF_TOP)/power/instances.tsv \
-	  LAYOUT_COMPARE="release_1.1=$(ROOT)/build/signoff/btc_top/power/instances.tsv"
+	  LAYOUT_COMPARE="release_1.1=$(call release_power,btc_top)"
 
 grade-9600-layout-targets: grade-9600-layout-cells
 	@$(ROOT)/checks/layout_targets $(GRADE_TARGETS)

@@ -278,11 +278,20 @@ def show_progress(name, log, shown):
     return len(lines)
 
 
+# At 833.3 ps (the LPDDR5X-9600 grade) core_clk and each ch_clk have no common
+# period that the timer can expand. Every path between them is bounded by
+# set_max_delay -ignore_clock_latency with set_false_path -hold (the
+# partition's functional constraints), so their setup relation is never used,
+# and the sign-off command's own sessions give the same warning and pass.
+BENIGN_WARNING = re.compile(r"Warning 1010: No common period was found between clocks core_clk and ch_clk\d\.")
+
+
 def parse_results(path):
     # A warning of the timer, such as a constraint that matches nothing, makes the session's figures untrusted
     log = os.path.join(os.path.dirname(path), "session.log")
     lines = open(log, errors="replace").read().splitlines() if os.path.isfile(log) else []
-    warnings = [line for line in lines if line.startswith("Warning") or line.startswith("Error")]
+    warnings = [line for line in lines if (line.startswith("Warning") or line.startswith("Error"))
+                and not BENIGN_WARNING.fullmatch(line)]
     if warnings:
         return {"error": f"the timer reported {len(warnings)} warnings or errors, the first: {warnings[0]}"}
     if not os.path.isfile(path):
