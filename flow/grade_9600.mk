@@ -157,18 +157,19 @@ grade-9600-top-layout-check grade-9600-top-layout-check-bad: grade-9600-top-%: g
 
 # Hand-off views of the grade, and the top timed on the partition's per-mode
 # models against the grade's top sign-off
-GRADE_HANDOFF_REPORT = --report $(GRADE_SIGNOFF_TOP)/report.json --top-def $(GRADE_TOP)/final.def
+GRADE_HANDOFF_REPORT = --report $(GRADE_SIGNOFF_TOP)/report.json --top-def build/$(GRADE_NAME)/btc_top/final.def
 .PHONY: views-9600 views-9600-check views-9600-check-bad
 views-9600: grade-9600
 	@$(GRADE_CHANNEL_MAKE) level-views
 	@$(GRADE_TOP_MAKE) level-views
 
 views-9600-check:
-	@$(ROOT)/checks/views_check --top-views $(GRADE_TOP)/views --block-views $(GRADE_CHANNEL)/views \
+	@SPEED_GRADE=9600 $(ROOT)/checks/views_check --top-views $(GRADE_TOP)/views --block-views $(GRADE_CHANNEL)/views \
 	  $(GRADE_HANDOFF_REPORT) --work $(GRADE_BUILD)/views_check
 
 views-9600-check-bad:
-	@VIEWS_TOP=$(GRADE_TOP)/views VIEWS_BLOCK=$(GRADE_CHANNEL)/views BAD_WORK=$(GRADE_BUILD)/views_check_bad \
+	@SPEED_GRADE=9600 VIEWS_TOP=$(GRADE_TOP)/views VIEWS_BLOCK=$(GRADE_CHANNEL)/views \
+	  BAD_WORK=$(GRADE_BUILD)/views_check_bad \
 	  $(ROOT)/checks/views_check_bad $(GRADE_HANDOFF_REPORT)
 
 # Both levels from a clean checkout, their sign-off and every own check
