@@ -17,6 +17,9 @@ ASAP7 libraries.
      - the partition's sign-off modes
    * - ``sdc/btc_channel/functional.sdc``, ``common.sdc``
      - sourced by the partition's mode files
+   * - ``sdc/btc_channel/grade.sdc``
+     - the full rate's period, setup uncertainty and memory port budgets of
+       each speed grade, sourced by the mode files
    * - ``sdc/btc_channel/flow.sdc``
      - the partition's synthesis, placement, clock tree and repair
    * - ``sdc/btc_channel/views.sdc``
@@ -386,6 +389,43 @@ registers in the spine. From the spine to the north edge of partition 0 or 3
 the wire runs about 240 um along the band, so about 60% of the
 ``core_clk`` period is given to the top, 600 ps each way, and 400 ps is left
 inside the partition.
+
+Speed grades
+~~~~~~~~~~~~
+
+The memory controllers' speed grade sets the full-rate period, its setup
+uncertainty and the memory port budgets, and nothing else. ``grade.sdc`` at
+each level holds them in one table, and every mode file (and, at the top,
+the flat timing's files in ``checks/timing``) takes them from it. The grade is
+read from ``SPEED_GRADE``: the flow exports it from make
+(``make grade-9600 ...`` sets 9600), and the sign-off configurations of the
+grade set it as a variable of each mode. With none set, the table gives the
+base grade, LPDDR5X-8533, so the release 1.1 files read exactly the figures
+that they did before the table.
+
+.. list-table:: Memory port budgets at full rate
+   :header-rows: 1
+
+   * - Grade
+     - Period
+     - Top, ``memK_*``
+     - Partition inputs
+     - Partition outputs
+   * - LPDDR5X-8533
+     - 937.5
+     - 375
+     - 445
+     - 400
+   * - LPDDR5X-9600
+     - 833.3
+     - 333.3
+     - 403.3
+     - 358.3
+
+The reduced rate keeps 500 ps at the top and 570 and 525 ps in the partition
+in both grades. The partition's grade budgets are derived as above, and
+``signoff/btc_channel_9600.grade.toml`` lists them as the grade partition's
+limits.
 
 Exceptions
 ----------

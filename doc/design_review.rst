@@ -1,8 +1,9 @@
 Design review
 =============
 
-The design was reviewed twice, and its set-base ECO once, by working concrete
-cases through it and recomputing its budgets. Each row below is a fault that a
+The design was reviewed twice, and its set-base ECO and its LPDDR5X-9600
+grade once each, by working concrete cases through it and recomputing its
+budgets. Each row below is a fault that a
 case showed, with the change that followed or the reason for none. The
 covering runs are named as in the Verification document, where you will find
 what each run drives and checks. A check that has not run yet is marked
@@ -316,3 +317,92 @@ showed no fault.
      - A weakness of the bench, listed in the Verification document. The
        bench was not changed.
      - * none; seen in a directed probe only
+
+Review of the LPDDR5X-9600 grade
+--------------------------------
+
+The grade changes constraints, synthesis and layout, not the RTL, so it was
+reviewed from the grade's budgets in the Design plan (LPDDR5X-9600 speed
+grade), the base grade's paths at 833.3 ps, and the layouts as they came.
+Each covering run is named by its make target or sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 26
+     - The base grade's paths at 833.3 ps. Release 1.1's worst partition
+       paths (the line table's ``count[35]`` behind six ``FAx1`` cells and
+       ``beat_id[0]`` to ``snapshot[13]``) had about +45 ps at 937.5 ps and
+       needed about 110 ps more.
+     - high
+     - Synthesis for the grade's clock with SLVT offered builds these
+       paths faster itself (its estimate meets 833 ps with 4 ps to spare).
+       The routed partition has +27.1 ps after the ECO stage. Adder
+       settings and useful skew were not needed and were not tried.
+     - * ``signoff/btc_channel_9600.toml``, ``slack``
+       * ``make grade-9600-flat-timing``
+   * - 27
+     - The grade's netlist is 0.4% larger, so the outline's sizing rule
+       made the partition one 0.432 um step wider, which moved every pin and
+       every partition of the top.
+     - high
+     - The grade takes release 1.1's outline as a frozen ``DIE_AREA``.
+     - * ``make grade-9600-outline-check`` and its broken copies
+   * - 28
+     - The grade's logic at the base density of 0.62 overflowed global
+       routing at 18 gcell edges of the line table, and at 0.60 and 0.58 in
+       the frozen outline.
+     - medium
+     - The grade places at 0.57 (``flow/btc_channel_9600.cfg``).
+     - * the partition's route stage, which fails on any overflow
+   * - 29
+     - The memory input paths at 403.3 ps. The read data's port buffer is
+       an HB4 delay cell for hold, about 100 ps at SS, so the port paths
+       bind at the grade before the hit path does.
+     - medium
+     - None. They meet with +24.0 ps at sign-off (``mem_rate_ack`` to
+       ``rate_state[0]``). A plain buffer would give back about 70 ps of
+       setup at the cost of hold cells on 260 bits.
+     - * ``signoff/btc_channel_9600.toml``, ``slack``
+   * - 30
+     - Leakage recovery swapped the forwarded clock's port buffer on
+       ``mem_clk`` to RVT. That moved the memory port's reference and took
+       13.7 ps from a port path that the swap's own check did not see.
+     - high
+     - Cells that any clock passes are left alone, and the recovery checks
+       the slack of each swapped cell's drivers too. It fails the stage if
+       the worst setup slack falls more than 1 ps under its margin.
+     - * the leakage stage's own check
+       * ``signoff/btc_channel_9600.toml``, ``slack``
+   * - 31
+     - The testbench and its memory controller model are written for
+       937.5 ps and check a shortest ``mem_clk`` phase of 468.75 ps, so the
+       locked bench cannot run the grade's clock, and sign-off takes power
+       only from the design's own bench.
+     - medium
+     - The grade's bench is the locked one with only the full-rate period
+       set to 833.3 ps (``checks/grade_bench``). The locked bench runs
+       beside it as an extra bench at 937.5 ps.
+     - * ``signoff/btc_channel_9600.toml`` and ``btc_top_9600.toml``,
+         ``bench`` and ``power``
+   * - 32
+     - The shortest ``ch_clk`` phase at a rate switch is half of 833.3 ps,
+       416.65 ps, which the specification rounds to 416.7 ps.
+     - low
+     - None. The switch passes only whole phases of either source.
+     - * ``make clock-switch-check`` (544 cases of source phase and select
+         time, both ways) and its five broken switches
+   * - 33
+     - SLVT cells on short paths would take hold margin at FF.
+     - medium
+     - Registers, the clock tree and the hold delay cells stay RVT and LVT,
+       and leakage recovery only slows cells. Hold at sign-off is +8.0 ps
+       in the partition.
+     - * ``signoff/btc_channel_9600.toml``, ``slack``
+       * ``make grade-9600-flat-timing``

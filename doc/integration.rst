@@ -341,6 +341,34 @@ the top's floorplan and pin orders stay. The top's own layout, netlist and
 parasitics are the frozen top's, and its GDS is merged with the changed
 partitions'.
 
+LPDDR5X-9600 grade
+~~~~~~~~~~~~~~~~~~
+
+For controllers of the LPDDR5X-9600 grade you take the grade's build
+instead. Its ``memK_hi_clk`` sources and the full-rate ``ch_clk`` run at
+1200 MHz (833.3 ps), and the memory port's budget at the top is 333.3 ps
+each way (40% of the period). Everything else in these notes holds for it
+unchanged: the reduced rate, ``core_clk``, the register port, scan, resets,
+the controller obligations and the power feed. Its design is the set-base
+ECO's, so a set-base command empties the channel's cache as in releases 1.0
+and 1.1.
+
+The grade is a drop-in. Its partitions and top have release 1.1's outline,
+die area, pin positions and pin orders, and the top has the same floorplan
+(``make grade-9600-outline-check`` compares every pin and every partition
+and SRAM placement with release 1.1's layouts). Inside, the partition is a
+new layout whose synthesis uses LVT and SLVT cells where the 833.3 ps clock
+needs them, and whose last stage returns the cells that do not to RVT or
+LVT.
+
+``make views-9600`` builds the grade's views under
+``build/grade_9600/btc_top/views/`` and ``build/grade_9600/btc_channel/views/``,
+in the files and forms of the table above, and ``make views-9600-check``
+reads them back against the grade's top sign-off
+(``signoff/btc_top_9600.toml``). With a grade controller, the shortest
+``memK_clk`` phase at a change of rate is half of 833.3 ps, which the
+specification gives as 416.7 ps.
+
 Known limitations
 -----------------
 

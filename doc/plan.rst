@@ -692,6 +692,103 @@ handed on, even where the specification's limit is still met.
      - flat timing of the hierarchy has read hold up to 1 ps worse than
        each level alone, and an ECO's reroutes move the fast paths
 
+LPDDR5X-9600 speed grade
+------------------------
+
+The memory controllers' faster grade runs ``mem_hi`` and the full-rate
+``ch_clk`` at 1200 MHz (833.3 ps). The reduced rate, ``core_clk``, the
+register port and scan stay as they are, and so do the outline, the pins and
+the top floorplan, so the grade drops into the same chip. It is a new layout
+of both levels from the hand-off RTL (the set-base ECO's RTL), with no RTL
+change.
+
+.. list-table:: Full rate in the two grades
+   :header-rows: 1
+
+   * - Figure
+     - LPDDR5X-8533
+     - LPDDR5X-9600
+   * - ``ch_clk`` and ``mem_hi`` period
+     - 937.5 ps
+     - 833.3 ps
+   * - setup uncertainty (3% of the period)
+     - 28 ps
+     - 25 ps
+   * - memory port budget at the top (40% of the period)
+     - 375 ps
+     - 333.3 ps
+   * - partition's memory input and output budgets
+     - 445 and 400 ps
+     - 403.3 and 358.3 ps
+   * - shortest legal ``ch_clk`` phase at a rate switch
+     - 468.75 ps
+     - 416.7 ps
+   * - setup slack held at sign-off (2% of the period)
+     - +20 ps
+     - +17 ps
+
+The partition's budgets are derived as in Timing constraints, Port budgets:
+inputs take the top's budget plus 70 ps for the data buffer and the forwarded
+clock's buffer, outputs plus 25 ps for their mismatch.
+
+Hit path at 833.3 ps
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - full-rate period
+     - 833.3
+   * - setup uncertainty
+     - -25
+   * - SRAM clock to read data (estimate, as in the base grade)
+     - -240
+   * - capture register setup (scan flop at SS)
+     - -35
+   * - clock skew, taken whole
+     - -80
+   * - left for wires and logic, derated
+     - 453.3
+   * - the same in SS delay before the 5% derate
+     - 432
+
+The base grade leaves 528 ps here, so the select logic must be about 100 ps
+faster. In RVT it takes about 400 ps, and with LVT and SLVT cells on its
+late stages about 20% and 30% less. Synthesis for 833.3 ps with SLVT offered
+chooses those cells and wider select trees itself, and the routed partition
+meets the path with room (run record LPDDR5X-9600 speed grade). SLVT cells
+stand only where slack needs them, within the 35% share, and leakage recovery
+after the ECO stage returns every logic cell that keeps 25 ps of setup slack
+to RVT or LVT.
+
+Memory port paths at 333.3 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's memory inputs have 833.3 - 403.3 - 25 = 405 ps to the
+capturing register, less its setup, against 484.5 ps in the base grade. The
+read data's port buffer is an HB4 delay cell of about 100 ps at SS, which
+holds the inputs at FF, so about 270 ps are left for the decode of the beat
+and the rate acknowledge. These paths, not the hit path, are the last to meet
+at the grade. The outputs leave 833.3 - 358.3 - 25 = 450 ps from the port
+registers, which drive the pins through one buffer.
+
+Hold at FF
+~~~~~~~~~~
+
+Hold is judged at FF, where SLVT cells are the fastest of the three and would
+take hold margin on short paths. The clock tree, the registers and the hold
+delay cells stay RVT and LVT, leakage recovery makes short paths slower
+rather than faster, and the hold margin of 10 ps in the flow and +4 ps at
+sign-off are those of the base grade.
+
+Throughput at the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition takes one lookup per ``ch_clk`` cycle, 1.2 G/s at full rate, so
+the four give 4.8 G/s against the 4.0 G/s that four lanes offer.
+
 Derived sizes and margins
 -------------------------
 

@@ -31,6 +31,19 @@ Set ``SIGNOFF_CORES`` to change the cores that the command uses (8) and
 The top's flat checks read the netlists and parasitics that the two sign-off
 runs leave in ``build/signoff/``, so they run after both.
 
+``make signoff-9600`` does the same for the LPDDR5X-9600 grade
+(``checks/run_signoff_9600``, logs in ``build/signoff_logs/grade_9600/``):
+the grade's layouts under ``build/grade_9600/``, its sign-off at both levels
+(``signoff/btc_channel_9600.toml``, ``signoff/btc_top_9600.toml``), every
+own check with its broken copy, a power run on the partition's layout before
+leakage recovery, and the grade's hand-off views with their read-back check.
+Its outline check and its power comparison read release 1.1's layouts and
+power runs. After ``make signoff`` in the same checkout it takes them from
+there. Alone, it builds release 1.1's layouts and runs only the sign-off
+command's power check on them (``make release-1.1-power``, into
+``build/signoff/LEVEL.power/``), and ``make signoff`` run after it in the same
+checkout finds both levels' layouts up to date.
+
 ECO on the routed layout
 ------------------------
 
@@ -149,10 +162,40 @@ check then fails for that fault.
        and 100 ps, die areas unchanged; the SLVT share is printed
      - one broken input for each kind of target: too many hold or placed
        cells, more power, less setup slack, a late ``ch_clk`` tree, a missing
-       figure and a missing file
+       figure and a missing file, and a partition with every RVT cell made
+       SLVT
+   * - ``outline_check`` (``make grade-9600-outline-check``)
+     - compares each LPDDR5X-9600 layout with release 1.1's layout of the
+       same level
+     - equal design name, units and die area, equal pins with the same
+       direction, layer, shape, place and orientation, the same pin order on
+       every edge, and at the top every partition and SRAM with the same
+       master, place and orientation
+     - a pin moved by one track, two pins of one edge swapped, the die grown,
+       a pin removed, and at the top a partition and an SRAM moved, each
+       with the difference named; and files that cannot be read
+   * - ``clock_switch_check`` (``make clock-switch-check``)
+     - simulates the channel's clock switch in the grade's RTL with sources
+       of 833.3 and 1250 ps in 544 cases (34 phases of ``mem_lo_clk``
+       against ``mem_hi_clk``, 8 select times, a switch each way), with the
+       kit's models of the gate and merge cells and no delays
+     - every ``ch_clk`` phase at least half the faster period (416.65 ps,
+       the specification's 416.7 ps), no glitch, ``ch_clk`` following the
+       new source within 12 ``mem_lo_clk`` cycles, and ``lo_active``
+       changing once, after the new source runs
+     - a switch without the handshake between the enables, a plain AND in
+       place of the clock gate, a plain multiplexer, a reduced-rate gate
+       that never opens, and a ``lo_active`` that follows the select
 
 The placed cells, slack and IR drop are also goals of the sign-off
 configurations, so the command itself fails a level that misses them.
+
+``make signoff-9600`` runs the same checks on the LPDDR5X-9600 layouts
+(``grade-9600-...`` targets), with the layout targets at the grade's
+baseline: setup +17 ps, the SLVT share at most 35% of each level's cells,
+and the standard cells' power reported against release 1.1's by threshold
+voltage, before and after leakage recovery. The flat timing and clock tree
+checks share one set of flat sessions at each design.
 
 The scan and reset checks run the simulator with zero delays, so they show
 the chains' order and the reset structure, not shift timing, which the
