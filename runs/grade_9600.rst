@@ -149,3 +149,132 @@ beside them as extra benches at 937.5 ps. The first top sign-off ran a copy
 that still had the half period of 468.75 ps, and its memory models stopped
 the runs on a ``mem_clk`` period of 937.5 ps at a rate change. The copy now
 takes both constants.
+
+Sign-off of the grade
+---------------------
+
+``make signoff-9600`` ran on a clean checkout of ``d79ca06`` with an empty
+home folder, on 15 cores, in 76 minutes, with ``make signoff`` of the same
+checkout starting beside it once the grade's top sign-off had ended. It first
+built release 1.1's layouts, whose partition and top DEFs have the checksums
+of the release 1.1 build (``4a295e3f...`` and ``204247bd...``), and then the
+grade's, whose DEFs equal those of the working build above. 34 of its 35
+steps passed. The one that failed is the top's sign-off, SIGNOFF OPEN with
+``drc`` open on ``M4.W.3`` alone, which the pending list names (``tool:``), as
+for the base grade's tops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Seconds
+   * - ``release_1_1_layout``, ``grade_bench``, ``channel_layout``,
+       ``top_layout``
+     - passed
+     - 255, 1, 93, 113
+   * - ``channel_signoff``
+     - SIGNOFF PASS, 28 passed, setup +24.0 ps, hold +8.0 ps, IR 0.77%,
+       35.41 mW, 19,463 placed cells; the three goals pass
+     - 424
+   * - ``top_signoff``
+     - SIGNOFF OPEN, 28 passed, ``drc`` open on ``M4.W.3`` (2,279
+       markers); setup +27.6 ps, hold +6.0 ps, IR 1.36%, 193.93 mW, 36,544
+       placed cells
+     - 1,909
+   * - ``top_drc_markers``, ``_bad``
+     - 13 passed, every marker inside a nested SRAM; broken copies rejected
+     - 4, 65
+   * - ``outline_check``, ``_bad``
+     - both levels equal to release 1.1's; 14 broken copies rejected
+     - 2, 21
+   * - ``clock_switch_check``, ``_bad``
+     - 544 cases, shortest phase 416.650 ps; 5 broken switches rejected
+     - 0, 2
+   * - layout, scan and reset checks at both levels, each with ``_bad``
+     - 2 and 8 chains flushed, 6 of 6 and 26 of 26 outputs known; broken
+       copies rejected
+     - 3 to 80 each
+   * - ``flat_timing``, ``_bad``
+     - setup +26.0 ps (SS), hold +6.0 ps (FF), every mode and corner
+     - 591, 256
+   * - ``clock_tree_check``, ``_bad``
+     - ``ch_clk`` 298.9 ps and 36.9 ps, ``core_clk`` 478.2 ps and 47.1 ps;
+       the flat sessions of ``flat_timing`` reused
+     - 0, 305
+   * - ``power_before_recovery``, ``release_1_1_power``
+     - the ECO stage's layout's power run; release 1.1's power taken from
+       ``make signoff``'s runs
+     - 143, 0
+   * - ``layout_targets``, ``_bad``
+     - every target of the grade met; broken copies rejected
+     - 12, 3
+   * - ``views``, ``views_check``, ``_bad``
+     - the top on the partition's per-mode views within 0.82 ps of sign-off
+     - 204, 15, 17
+
+
+.. list-table:: Grade against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - LPDDR5X-9600
+   * - ``ch_clk`` full-rate period
+     - 937.5 ps
+     - 833.3 ps
+   * - partition setup and hold at sign-off
+     - +51.4 and +6.6 ps
+     - +24.0 and +8.0 ps
+   * - top setup and hold at sign-off
+     - +27.3 and +4.9 ps
+     - +27.6 and +6.0 ps
+   * - flat setup and hold
+     - +27.7 and +4.9 ps
+     - +26.0 and +6.0 ps
+   * - ``ch_clk`` insertion and skew, flat, SS
+     - 307.3 and 34.1 ps
+     - 298.9 and 36.9 ps
+   * - ``core_clk`` insertion and skew
+     - 486.2 and 67.4 ps
+     - 478.2 and 47.1 ps
+   * - IR drop, partition and top
+     - 0.44% and 1.31%
+     - 0.77% and 1.36%
+   * - placed cells, all levels
+     - 111,973
+     - 114,396
+   * - hold cells, all levels
+     - 852
+     - 864
+   * - partition cells' power, TT, workload
+     - 5.642 mW
+     - 6.051 mW (6.065 mW before leakage recovery)
+   * - partition SLVT, LVT share
+     - 0%, 8.0%
+     - 1.2%, 4.9%
+   * - top cells' power
+     - 10.074 mW
+     - 10.145 mW
+
+The partition's standard cells take 7.3% more power at the grade's 12.5%
+faster full rate, and its leakage at TT is 9.2 uW against 14.7 uW before
+recovery and 5.6 uW in release 1.1. The workload runs on the grade's bench,
+so its full-rate windows run 12.5% faster than release 1.1's.
+
+Not done
+--------
+
+* No release run of the grade was made.
+* Adder settings, useful skew and placement against the SRAMs were not
+  tried, because they were not needed.
+* The top keeps release 1.1's settings and has no leakage recovery; it has
+  no SLVT cells, and its LVT cells (7.2%) stay.
+* Leakage is judged at TT, the sign-off command's power corner; at SS it is
+  several times larger, which no figure here shows.
+* The clock switch check runs the RTL with zero delays. A switch without
+  only the ``!hi_enable_at_lo`` term still passes it (the gap between the
+  sources shrinks to 937.6 ps but never under the limit), because with
+  synchronisers that resolve at once full rate always stops before the
+  reduced rate can start at these periods. It covers neither scan mode, nor
+  a reset or a second select change during a switch.

@@ -401,3 +401,25 @@ are in the files beside this one.
      - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
      - 18,832 (18,911 ECO) and 36,645 placed
      - Release 1.1
+   * - LPDDR5X-9600 partition at base settings
+     - working tree before ``1282dbd``
+     - partition
+     - global route
+     - +12.6 ps (tree)
+     - 0
+     - +30.2 ps
+     - 31 on 18 gcell edges
+     - n/a
+     - 16,440 synthesised
+     - LPDDR5X-9600 speed grade
+   * - LPDDR5X-9600 kept layouts, working build
+     - ``d79ca06``
+     - both
+     - partition SIGNOFF PASS, top every check but ``drc``
+     - +24.0 ps, +27.6 ps (flat +26.0 ps)
+     - 0
+     - +8.0 ps, +6.0 ps (flat +6.0 ps)
+     - 0
+     - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
+     - 19,463 and 36,544 placed; 58 and 632 hold cells
+     - LPDDR5X-9600 speed grade

@@ -52,6 +52,27 @@ btc_top,setup_slack_ns,0.027329
 btc_top,synth_cells,28531
 btc_top,timed_endpoints,61075
 btc_top,wire_length_um,348086
+btc_top_9600,bench_cycles,11675
+btc_top_9600,bench_lookups_per_ns,4
+btc_top_9600,bench_lookups_per_ns_random,3.671
+btc_top_9600,bench_lookups_per_ns_reduced,3.247
+btc_top_9600,bench_memclk_min_phase_ps,416.65
+btc_top_9600,bench_miss_rate_pct,0
+btc_top_9600,bench_miss_rate_random_pct,0
+btc_top_9600,bench_miss_rate_reduced_pct,0
+btc_top_9600,cell_area_um2,6005.4
+btc_top_9600,core_area_um2,74375.5
+btc_top_9600,die_area_um2,75142.5
+btc_top_9600,excepted_endpoints,1214
+btc_top_9600,exceptions,30
+btc_top_9600,hold_slack_ns,0.006032
+btc_top_9600,max_delays_ns,5.85
+btc_top_9600,period_ns,1
+btc_top_9600,power_mw,193.932
+btc_top_9600,setup_slack_ns,0.027588
+btc_top_9600,synth_cells,28394
+btc_top_9600,timed_endpoints,61075
+btc_top_9600,wire_length_um,343764
 btc_top_base_invalidate,bench_cycles,11775
 btc_top_base_invalidate,bench_lookups_per_ns,4
 btc_top_base_invalidate,bench_lookups_per_ns_random,3.595
