@@ -214,6 +214,13 @@ for the base grade's tops.
      - 204, 15, 17
 
 
+``make signoff`` on the same checkout, started once the grade's top sign-off
+had ended, took 110 minutes and passed 45 of 47 steps (both tops OPEN on
+their ``tool:`` rows). Its layout steps found release 1.1's layouts up to
+date, its DEFs have release 1.1's checksums, its recorded figures are
+release 1.1's, and the set-base ECO's clock tree check reused the flat
+timing sessions in 0 s. Both runs ended 159 minutes after the first began.
+
 .. list-table:: Grade against release 1.1
    :header-rows: 1
 

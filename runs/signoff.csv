@@ -15,6 +15,22 @@ btc_channel,setup_slack_ns,0.051359
 btc_channel,synth_cells,16095
 btc_channel,timed_endpoints,34826
 btc_channel,wire_length_um,175433
+btc_channel_9600,bench_lookups_per_ch_cycle,1
+btc_channel_9600,bench_lookups_per_ns_full_rate,1
+btc_channel_9600,bench_min_mem_clk_phase_ps,416.65
+btc_channel_9600,cell_area_um2,3406.27
+btc_channel_9600,core_area_um2,12186.2
+btc_channel_9600,die_area_um2,12426.4
+btc_channel_9600,excepted_endpoints,338
+btc_channel_9600,exceptions,23
+btc_channel_9600,hold_slack_ns,0.008029
+btc_channel_9600,max_delays_ns,1.8
+btc_channel_9600,period_ns,0.8333
+btc_channel_9600,power_mw,35.4091
+btc_channel_9600,setup_slack_ns,0.024006
+btc_channel_9600,synth_cells,16435
+btc_channel_9600,timed_endpoints,34931
+btc_channel_9600,wire_length_um,191726
 btc_channel_base_invalidate,bench_lookups_per_ch_cycle,1
 btc_channel_base_invalidate,bench_lookups_per_ns_full_rate,1
 btc_channel_base_invalidate,bench_min_mem_clk_phase_ps,468.75
