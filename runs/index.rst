@@ -423,3 +423,15 @@ are in the files beside this one.
      - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
      - 19,463 and 36,544 placed; 58 and 632 hold cells
      - LPDDR5X-9600 speed grade
+   * - make signoff-9600 and make signoff, one clean checkout
+     - ``d79ca06``
+     - both, the grade, release 1.1 and its ECO
+     - grade partition SIGNOFF PASS, grade top SIGNOFF OPEN (``drc``
+       only), 34 of 35 steps; release 1.1 as at ``21a8a79``, 45 of 47 steps
+     - +24.0 ps, +27.6 ps (flat +26.0 ps)
+     - 0
+     - +8.0 ps, +6.0 ps (flat +6.0 ps)
+     - 0
+     - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
+     - 19,463 and 36,544 placed; 58 and 632 hold cells
+     - LPDDR5X-9600 speed grade
