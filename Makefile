@@ -330,10 +330,15 @@ level-hold-report: level-final
 
 LAYOUT_POWER = $(wildcard $(ROOT)/build/signoff/$(DESIGN)/power/instances.tsv)
 LAYOUT_COMPARE =
+# Sign-off runs (LABEL=FOLDER, this layout's first) whose standard cells'
+# leakage is reported at FF and SS, beside the sign-off power's TT
+LAYOUT_LEAKAGE =
 level-layout-cells: level-hold-report
 	@$(ROOT)/checks/layout_cells --level $(DESIGN) --def $(RESULTS_DIR)/final.def \
 	  --synth $(RESULTS_DIR)/synth.v --lef $(SC_LEF) --hold $(RESULTS_DIR)/reports/final_hold_cells.rpt \
 	  $(if $(LAYOUT_POWER),--power $(LAYOUT_POWER)) $(foreach item,$(LAYOUT_COMPARE),--compare $(item)) \
+	  $(if $(LAYOUT_LEAKAGE),--leakage-corner FF $(LIB_FF) --leakage-corner SS $(LIB_SS)) \
+	  $(foreach item,$(LAYOUT_LEAKAGE),--leakage-run $(item)) \
 	  --out $(RESULTS_DIR)/reports/layout_cells.rpt
 
 endif

@@ -125,6 +125,7 @@ GRADE_TARGETS = --channel-report $(GRADE_SIGNOFF_CHANNEL)/report.json --top-repo
 # Release 1.1's power comes from make signoff's runs where they are in the
 # checkout, else from power runs of their own on release 1.1's layouts.
 release_power = $(or $(wildcard $(ROOT)/build/signoff/$(1)/power/instances.tsv),$(ROOT)/build/signoff/$(1).power/power/instances.tsv)
+release_run = $(patsubst %/power/instances.tsv,%,$(call release_power,$(1)))
 .PHONY: release-1.1-power grade-9600-layout-cells grade-9600-layout-targets grade-9600-layout-targets-bad
 release-1.1-power:
 	@for level in btc_channel btc_top; do \
@@ -137,9 +138,11 @@ release-1.1-power:
 
 grade-9600-layout-cells: grade-9600
 	@$(GRADE_CHANNEL_MAKE) level-layout-cells LAYOUT_POWER=$(ROOT)/$(GRADE_SIGNOFF_CHANNEL)/power/instances.tsv \
-	  LAYOUT_COMPARE="release_1.1=$(call release_power,btc_channel) before_recovery=$(ROOT)/$(GRADE_SIGNOFF_CHANNEL)_eco/power/instances.tsv"
+	  LAYOUT_COMPARE="release_1.1=$(call release_power,btc_channel) before_recovery=$(ROOT)/$(GRADE_SIGNOFF_CHANNEL)_eco/power/instances.tsv" \
+	  LAYOUT_LEAKAGE="grade_9600=$(ROOT)/$(GRADE_SIGNOFF_CHANNEL) before_recovery=$(ROOT)/$(GRADE_SIGNOFF_CHANNEL)_eco release_1.1=$(call release_run,btc_channel)"
 	@$(GRADE_TOP_MAKE) level-layout-cells LAYOUT_POWER=$(ROOT)/$(GRADE_SIGNOFF_TOP)/power/instances.tsv \
-	  LAYOUT_COMPARE="release_1.1=$(call release_power,btc_top)"
+	  LAYOUT_COMPARE="release_1.1=$(call release_power,btc_top)" \
+	  LAYOUT_LEAKAGE="grade_9600=$(ROOT)/$(GRADE_SIGNOFF_TOP) release_1.1=$(call release_run,btc_top)"
 
 grade-9600-layout-targets: grade-9600-layout-cells
 	@$(ROOT)/checks/layout_targets $(GRADE_TARGETS)
