@@ -344,6 +344,39 @@ partitions'.
 LPDDR5X-9600 grade
 ~~~~~~~~~~~~~~~~~~
 
+Release 1.2 holds two builds of the hand-off design. You take release 1.1's
+build (``make signoff``, ``make views``) for LPDDR5X-8533 controllers and
+the grade's build (``make signoff-9600``, ``make views-9600``) for
+LPDDR5X-9600 controllers. Both keep the 800 MHz reduced rate.
+
+To move a chip from one build to the other you change only these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - LPDDR5X-8533 build
+     - LPDDR5X-9600 grade
+   * - clock definitions
+     - ``memK_hi_clk`` and the full-rate ``ch_clk`` at 937.5 ps
+     - ``memK_hi_clk`` and the full-rate ``ch_clk`` at 833.3 ps, the memory
+       port's budget at the top 333.3 ps each way
+   * - timing models
+     - ``build/base_invalidate/btc_channel/views/`` and
+       ``build/base_invalidate/btc_top/views/`` (``make views``)
+     - ``build/grade_9600/btc_channel/views/`` and
+       ``build/grade_9600/btc_top/views/`` (``make views-9600``)
+   * - SDC and SPEF
+     - from the same views folders
+     - from the grade's views folders
+   * - GDS and netlist
+     - release 1.1's hand-off layouts (the set-base ECO's), in the same
+       views folders
+     - the grade's layouts, in the same cells and pins
+
+The floorplan, the pins and their order, the partition and SRAM placements
+and the power plan are the same in both builds, so nothing changes there.
+
 For controllers of the LPDDR5X-9600 grade you take the grade's build
 instead. Its ``memK_hi_clk`` sources and the full-rate ``ch_clk`` run at
 1200 MHz (833.3 ps), and the memory port's budget at the top is 333.3 ps

@@ -176,7 +176,7 @@ build, after the partition's run::
 The top's figures equal the frozen top's: setup +33.1 ps, hold +9.4 ps, IR
 drop 1.31%, 188.8 mW, 41,115 placed cells, mutants 86.7% and 80%. Its only
 open item is the same ``M4.W.3`` row as the frozen top's, with the same 1,913
-markers, which ``make drc-markers-check`` (run by hand on this run's
+markers (1,868 on release 1.1's layouts and since, run record Release 1.2), which ``make drc-markers-check`` (run by hand on this run's
 ``drc`` folder with the changed partition's DEF) found all inside the nested
 SRAMs. A first top run stopped at ``frozen``, which refuses a start equal to
 the final layout, so the top's configuration has no ``[frozen]`` table and

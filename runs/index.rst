@@ -435,3 +435,25 @@ are in the files beside this one.
      - ``M4.W.3`` over nested SRAMs (pending, ``tool:``)
      - 19,463 and 36,544 placed; 58 and 632 hold cells
      - LPDDR5X-9600 speed grade
+   * - release runs of the grade, both configurations
+     - ``d79ca06``
+     - both, the grade
+     - partition SIGNOFF PASS, top SIGNOFF FAIL (``drc`` only)
+     - +24.0 ps, +27.6 ps
+     - 0
+     - +8.0 ps, +6.0 ps
+     - 0
+     - ``M4.W.3`` over nested SRAMs (2,279, ``tool:``)
+     - 19,463 and 36,544 placed
+     - Release 1.2
+   * - leakage at FF and SS, grade layout cells
+     - ``75d1823`` on the ``d79ca06`` builds
+     - both, the grade and release 1.1
+     - reported, no target
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - partition 5.72 uW at FF, 86.7 uW at SS
+     - Release 1.2
