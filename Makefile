@@ -61,6 +61,11 @@ clock-switch-check-bad: grade-9600-rtl
 
 # Cells that the layout adds at both levels, and the layout targets across
 # them, from the levels' last sign-off runs and the clock tree check
+# Spare cells of both levels
+.PHONY: spare-check spare-check-bad
+spare-check: channel-spare-check top-spare-check
+spare-check-bad: channel-spare-check-bad top-spare-check-bad
+
 .PHONY: layout-cells layout-targets layout-targets-bad
 layout-cells: channel-layout-cells top-layout-cells
 
@@ -96,6 +101,14 @@ grade-9600-outline-check-bad:
 	    --layout $(ROOT)/build/grade_9600/$$level/final.def \
 	    --work $(ROOT)/build/grade_9600/outline_check_bad/$$level || status=1; \
 	done; exit $$status
+
+# Pictures of both levels' spare cells for the Design plan
+.PHONY: spare-pictures
+spare-pictures: top-final
+	@$(MAKE) --no-print-directory LEVEL=btc_channel SPARE_PICTURE=$(ROOT)/doc/images/btc_channel_spares.png \
+	  SPARE_PICTURE_SCALE=0.1 level-spare-picture
+	@$(MAKE) --no-print-directory LEVEL=btc_top SPARE_PICTURE=$(ROOT)/doc/images/btc_top_spares.png \
+	  SPARE_PICTURE_SCALE=0.5 level-spare-picture
 
 # Small pictures of both routed levels for the README
 readme-picture: top-final
@@ -173,8 +186,14 @@ level-scan: level-pdn
 
 level-place: level-scan
 	@$(STAGE) place $(RESULTS_DIR)/place.stamp $(RESULTS_DIR)/place.def \
-	  --in $(RESULTS_DIR)/scan_swap.stamp $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(COMMON_INPUTS) \
+	  --in $(RESULTS_DIR)/scan_swap.stamp $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spares.tcl \
+	    $(COMMON_INPUTS) \
 	  -- $(call PNR_STAGE,place)
+
+# The constraint check after placement on broken copies, which must each fail
+.PHONY: level-constraint-check-bad
+level-constraint-check-bad: level-place
+	@$(PNR) $(FLOW_DIR)/constraint_check_bad.tcl
 
 level-image: level-place
 	@$(STAGE) image $(RESULTS_DIR)/image.stamp $(RESULTS_DIR)/place.png \
@@ -317,6 +336,49 @@ level-final: level-$(FINAL_SOURCE_STAGE)
 	    -- $(call ROUTE_STAGE,clock_report) || exit 1; \
 	done
 	@grep -h -E '^final \w+:' $(RESULTS_DIR)/reports/final.rpt | sed 's/^/   /'
+
+# Room for a spare fix by register group, and the spare cells' check with
+# its broken copies
+.PHONY: level-spare-room level-spare-check level-spare-check-bad
+level-spare-room: level-final
+	@$(STAGE) spare_room $(RESULTS_DIR)/spare_room.stamp $(RESULTS_DIR)/reports/spare_room.tsv \
+	  --in $(RESULTS_DIR)/final.stamp $(FLOW_DIR)/spare_room.tcl $(LATE_INPUTS) \
+	  -- $(call ROUTE_STAGE,spare_room)
+	@tail -n 1 $(RESULTS_DIR)/logs/spare_room.log | sed 's/^/   /'
+
+SPARE_PLACE_DEF ?= $(RESULTS_DIR)/place.def
+SPARE_SAME_AS ?=
+SPARE_ARGUMENTS = --level $(DESIGN) --def $(RESULTS_DIR)/final.def --place-def $(SPARE_PLACE_DEF) \
+  --lef $(SC_LEF) --cells "$(SPARE_CELLS)" --ties-per-level $(SPARE_TIES_PER_LEVEL) --clusters $(shell expr $(SPARE_CLUSTERS) + $(SPARE_FOCUS_CLUSTERS)) \
+  --chains $(RESULTS_DIR)/scan/chains.txt --room $(RESULTS_DIR)/reports/spare_room.tsv \
+  --room-registers $(RESULTS_DIR)/reports/spare_room_registers.tsv \
+  $(foreach group,$(SPARE_OUT_OF_REACH),--out-of-reach '$(group)') $(if $(SPARE_SAME_AS),--same-as $(SPARE_SAME_AS))
+SPARE_CHECK = $(ROOT)/checks/spare_check $(SPARE_ARGUMENTS) --out $(RESULTS_DIR)/reports/spare_check.rpt
+SPARE_CHECK_BAD = $(ROOT)/checks/spare_check_bad $(SPARE_ARGUMENTS) --out $(RESULTS_DIR)/reports/spare_check.rpt \
+  --work $(RESULTS_DIR)/spare_check_bad
+level-spare-check: level-spare-room
+	@$(SPARE_CHECK)
+
+level-spare-check-bad: level-spare-room
+	@$(SPARE_CHECK_BAD)
+
+# Picture of the spare cells among the logic, outside the stamps
+SPARE_PICTURE ?= $(RESULTS_DIR)/spares.png
+SPARE_PICTURE_SCALE ?= 0.1
+level-spare-picture: level-final
+	@$(ROOT)/flow/spare_picture.py --def $(RESULTS_DIR)/final.def --lef $(SC_LEF) $(MACRO_LEF) \
+	  $(foreach master,$(PARTITION_MASTERS),$(PARTITION_VIEWS)/$(master).lef) \
+	  --um-per-pixel $(SPARE_PICTURE_SCALE) --out $(SPARE_PICTURE)
+
+# The same on a layout that a change took over from another flow, whose
+# final database is read as it stands
+.PHONY: level-spare-check-only level-spare-check-bad-only
+level-spare-check-only:
+	@$(PNR_ROUTE) $(FLOW_DIR)/spare_room.tcl
+	@$(SPARE_CHECK)
+
+level-spare-check-bad-only: level-spare-check-only
+	@$(SPARE_CHECK_BAD)
 
 # Hold cells by endpoint group, and the cells that the layout adds by kind
 # The power figures come from the level's last sign-off run, where there is one.

@@ -164,6 +164,9 @@ proc check_constraints {} {
       continue
     }
     set name [string trim $line]
+    if {[string match "*unclocked register*" $kind] && [spare_clock_pin $name]} {
+      continue
+    }
     if {[string match "*unconstrained endpoint*" $kind]} {
       set port [get_ports -quiet $name]
       if {[llength $port] == 1 && [sta::is_clock_src [sta::get_port_pin $port]]} {
@@ -181,6 +184,52 @@ proc check_constraints {} {
     error "[llength $faults] endpoints or clock pins have no constraint (reports/unconstrained.rpt)"
   }
   puts "Constraints: every endpoint is timed or bounded"
+}
+
+# Name the group of a register
+# A register belongs to its module instance. Registers of a generate bank
+# (a path that ends in g_NAME[N]) form one group for the bank.
+proc register_group {name} {
+  set parts [split [regsub -all {\\} $name {}] .]
+  set path [lrange $parts 0 end-1]
+  if {[llength $path] == 0} {
+    return "(top)"
+  }
+  set last [lindex $path end]
+  if {[regexp {^(g_\w+)\[\d+\]$} $last -> bank]} {
+    lset path end "$bank\[*\]"
+  }
+  return [join $path .]
+}
+
+# A spare flop's clock pin, held by a tie cell of its own cluster
+# Spare flops (flow/spares.tcl) have their clock tied, so the timer lists them
+# as unclocked registers. Only the clock pin of a cell named as a spare flop,
+# on a net that a tie cell of the same cluster drives, is exempt.
+proc spare_clock_pin {name} {
+  if {![regexp {^(spare_c\d+)_flop_\d+/CLK$} $name -> tag]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set inst [$block findInst [lindex [split $name /] 0]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || ![string match ${tag}_lo* [$net getName]]} {
+    return 0
+  }
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {![string match ${tag}_tieL_* [[$iterm getInst] getName]] ||
+          ![string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        return 0
+      }
+      incr drivers
+    }
+  }
+  return [expr {$drivers == 1 && [llength [$net getBTerms]] == 0}]
 }
 
 # Fail on a macro that is not fixed, lies outside the core or overlaps another

@@ -179,3 +179,12 @@ views-9600-check-bad:
 .PHONY: signoff-9600
 signoff-9600:
 	@$(ROOT)/checks/run_signoff_9600
+
+# Spare cells of both levels of the grade
+.PHONY: grade-9600-spare-check grade-9600-spare-check-bad
+grade-9600-spare-check: grade-9600
+	@$(GRADE_CHANNEL_MAKE) level-spare-check
+	@$(GRADE_TOP_MAKE) level-spare-check
+grade-9600-spare-check-bad: grade-9600
+	@$(GRADE_CHANNEL_MAKE) level-spare-check-bad
+	@$(GRADE_TOP_MAKE) level-spare-check-bad

@@ -42,6 +42,14 @@ estimate_parasitics -placement
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design -case_ports
 
+# Spare cells, placed among the logic
+# They are legalised at once and then held, so that the timing-driven
+# placement spreads the logic round them rather than over them.
+if {$::env(SPARE_CLUSTERS) > 0} {
+  source $::env(FLOW_DIR)/spares.tcl
+  legalise_spare_cells
+}
+
 # Place again for timing
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
