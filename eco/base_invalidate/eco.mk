@@ -192,3 +192,15 @@ eco-level-layout-check-bad:
 	@echo "== layout_check_bad: $(RESULTS_DIR)/final.def"
 	@$(ROOT)/checks/floorplan_check_bad --placed $(FROZEN_DIR)/place.def $(RESULTS_DIR)/final.def
 endif
+
+# Spare cells of the changed layouts, which must be the frozen layouts' own
+# in the same places
+.PHONY: eco-spare-check eco-spare-check-bad
+ECO_SPARES_CHANNEL = SPARE_PLACE_DEF=$(ROOT)/build/btc_channel/place.def SPARE_SAME_AS=$(ROOT)/build/btc_channel/final.def
+ECO_SPARES_TOP = SPARE_PLACE_DEF=$(ROOT)/build/btc_top/place.def SPARE_SAME_AS=$(ROOT)/build/btc_top/final.def
+eco-spare-check: eco-base-invalidate
+	@$(ECO_CHANNEL_MAKE) $(ECO_SPARES_CHANNEL) level-spare-check-only
+	@$(ECO_TOP_MAKE) $(ECO_SPARES_TOP) level-spare-check-only
+eco-spare-check-bad: eco-base-invalidate
+	@$(ECO_CHANNEL_MAKE) $(ECO_SPARES_CHANNEL) level-spare-check-bad-only
+	@$(ECO_TOP_MAKE) $(ECO_SPARES_TOP) level-spare-check-bad-only

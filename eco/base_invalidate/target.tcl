@@ -155,6 +155,23 @@ if {[llength $unplaced] > 0} {
   error "no chain ends in the clock tree of [join $unplaced {, }]"
 }
 
+# Carry the start layout's spare and tie cells by name, with their tie nets
+foreach spare $::frozen_spares {
+  lassign $spare name master pins
+  if {[$block findInst $name] ne "NULL"} {
+    error "the new netlist already has a cell named $name"
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  foreach {pin net_name} $pins {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $net_name]
+    }
+    [$inst findITerm $pin] connect $net
+  }
+}
+puts "Carried [llength $::frozen_spares] spare and tie cells"
+
 # Write the target netlist
 write_verilog $folder/target.v
 puts "Wrote $folder/target.v"
