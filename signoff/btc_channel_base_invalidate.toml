@@ -32,13 +32,14 @@ max = 40
 figure = "cells_moved"
 max = 20
 
-# Release 1.1 targets
+# Release 1.1 targets, with the spare cells
 # Four partitions and the top place at most 115,000 cells, 4 x 19,000 and
-# 39,000. The slack and drop keep the room that the Design plan holds for an
-# ECO (Margins held for an ECO).
+# 39,000, and the sign-off counts the 216 spare and tie cells of the
+# partition on top (Design plan, Spare cells). The slack and drop keep the
+# room that the Design plan holds for an ECO (Margins held for an ECO).
 [[goal]]
 figure = "placed_cells"
-max = 19000
+max = 19216
 
 [[goal]]
 figure = "setup_slack_ns"
