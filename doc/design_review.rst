@@ -1,8 +1,8 @@
 Design review
 =============
 
-The design was reviewed twice, and its set-base ECO and its LPDDR5X-9600
-grade once each, by working concrete cases through it and recomputing its
+The design was reviewed twice, and its set-base ECO, its LPDDR5X-9600
+grade and its spare cells once each, by working concrete cases through it and recomputing its
 budgets. Each row below is a fault that a
 case showed, with the change that followed or the reason for none. The
 covering runs are named as in the Verification document, where you will find
@@ -406,3 +406,129 @@ Each covering run is named by its make target or sign-off configuration.
        in the partition.
      - * ``signoff/btc_channel_9600.toml``, ``slack``
        * ``make grade-9600-flat-timing``
+
+Review of the spare cells
+-------------------------
+
+The spare cells were reviewed with the metal-only ECO that will use them in
+mind, from the released layouts and the Design plan (Spare cells). Rows 34
+to 38 are the faults found in the plan before it was built, and rows 39 to
+44 came from the layouts as they were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 34
+     - A check of the changed layers of a metal-only ECO that took every
+       layer that a cell draws as a base layer would fail a correct fix,
+       because every kit cell draws V0 and M1 and some draw V1 and M2, and
+       joining a spare pin changes V1 and M2 at the pin.
+     - high
+     - Base layers are those below M1 by layer number (wells, diffusion,
+       gates, contacts, V0). Each instance's master, place and orientation is
+       compared apart, and M1 and up are listed as metal changes.
+     - * planned: the changed-layer check of the first metal-only ECO, with
+         a moved-cell copy that must fail
+   * - 35
+     - The set-base ECO takes on a netlist synthesised from RTL, which holds
+       no spares, and its take-on keeps only cells that serve, so it would
+       strip every spare from the hand-off partition and break its
+       ``cells_removed`` goal of 40.
+     - high
+     - The ECO's target netlist carries every spare and tie cell of its
+       start layout and their tie nets by name
+       (``eco/base_invalidate/registers.tcl``, ``target.tcl``). The take-on
+       removed 23 cells, none of them spares.
+     - * ``make eco-spare-check`` (rule same as reference) and its broken
+         copies
+       * ``signoff/btc_channel_base_invalidate.toml``, goal
+         ``cells_removed``
+   * - 36
+     - The sign-off goals on placed cells (partition at most 19,000, ECO top
+       exactly 36,645) count spares, so 216 partition spares take 18,804
+       cells to 19,020 and fail the goal.
+     - medium
+     - The partition goals are 19,216 and the top's 39,378, each release
+       1.1's goal plus exactly the level's spares. The ECO top's exact goal
+       is the new frozen top's count, 36,842 (36,464 cells and 378 spares),
+       because the frozen top is a new layout. The 115,000 target of the
+       layout targets counts no spares.
+     - * sign-off goals of every configuration
+       * ``make layout-targets``
+   * - 37
+     - A spare flop with a tied clock is an unclocked register to the
+       flow's own constraint check after placement, which would stop every
+       build and CI.
+     - high
+     - The check exempts a clock pin of a cell named as a spare flop only
+       where a tie cell of its own cluster alone drives it
+       (``spare_clock_pin`` in ``flow/common.tcl``).
+     - * ``make channel-constraint-check-bad`` and the other levels': a real
+         register on a spare tie, a real register with its clock open and a
+         spare flop on another cluster's tie all fail
+   * - 38
+     - A reach derived from the margin alone ignores the spare gate's own
+       delay (about 50 ps at SS) and the clock gate's earlier capture, so a
+       fix could use all of it and end below the goal.
+     - medium
+     - The room of each register group is its slack at SS, over its data
+       pins and the enable pins of its clock gates, minus the margin and one
+       measured spare stage, and the reach prices the wire out and back.
+       Groups with no room, or out of reach, are listed with how a fix there
+       is made.
+     - * ``flow/spare_room.tcl``, ``checks/spare_check`` rule reach
+       * planned: the first metal-only ECO's timing before and after
+   * - 39
+     - Spares placed after the timing-driven placement overflowed global
+       routing on one gcell edge in the base partition and on three in the
+       LPDDR5X-9600 partition, at its known hot spot near (55, 23) um.
+     - medium
+     - The spares are legalised and held ahead of the timing-driven
+       placement, and each cluster takes the bin with the least cell area
+       and routing demand near its centre. Every layout routes clean.
+     - * each level's route stage, which fails on any overflow
+   * - 40
+     - One tie cell for every input of a cluster drives 30 inputs, over the
+       fanout limit of 24, and repair would buffer the tie net.
+     - low
+     - Two tie cells of each level per cluster (at most 15 inputs each), and
+       the tie nets are dont_touch.
+     - * ``checks/spare_check`` rule tied inputs (loads reported)
+   * - 41
+     - A cluster centre sited over the register file's SRAMs found no free
+       bin within its 10 um search, which stopped placement.
+     - low
+     - The search widens by its radius up to three times before it fails.
+     - * the placement stage
+   * - 42
+     - A group is measured from the centre of its registers, so a fix at a
+       far register of a large group can need more than the group's reach
+       (the base top's farthest register lies 49 um from a cluster).
+     - low
+     - None. The report gives each group's farthest register beside its
+       centre, and the first step of a fix is to time it with the cluster
+       that it would use.
+     - * ``spare_check.rpt`` of each level
+   * - 43
+     - The spares change the placement, and the top's flow setup slack moved
+       by up to 20 ps between siting choices, which moves every group's room
+       with it.
+     - low
+     - None. The room and the out-of-reach lists are derived per layout and
+       grade (``SPARE_OUT_OF_REACH`` in the level's settings), and the check
+       fails when a layout no longer matches its list.
+     - * ``checks/spare_check`` rule reach at each level and grade
+   * - 44
+     - The kit's FF libraries are characterised at 0 C, so leakage read at
+       FF is below TT, and a leakage budget set at FF would miss the hot
+       corner.
+     - low
+     - Leakage is reported at FF and at SS (100 C), where it is 8 to 12
+       times TT.
+     - * ``make grade-9600-layout-cells``

@@ -402,6 +402,25 @@ reads them back against the grade's top sign-off
 ``memK_clk`` phase at a change of rate is half of 833.3 ps, which the
 specification gives as 416.7 ps.
 
+Spare cells
+-----------
+
+Every partition and top layout that the flow builds carries clusters of spare
+cells (Design plan, Spare cells): 216 in each partition and 378 in the top,
+each with its inputs on a tie cell of its cluster and its outputs open.
+They are in the netlists, the DEF and the GDS you receive, and they change
+no function. Note these points when you take them in:
+
+* The 92 spare scan flops have their clock, data, scan input and enable
+  tied low and stay out of the scan chains, so the chains' lengths and
+  orders are those of the stitch's lists. A test tool that reads the
+  netlist sees them as unclocked, unscanned flops, which you can exclude.
+* Their open outputs and tied inputs are deliberate. An ECO that uses them
+  joins them in the metal layers, and the layer list that comes with it
+  names the masks to order.
+* The spares' leakage is in every power figure, and their area in the
+  utilisation. The 115,000 placed-cell target counts them apart.
+
 Known limitations
 -----------------
 

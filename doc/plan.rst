@@ -789,6 +789,216 @@ Throughput at the grade
 A partition takes one lookup per ``ch_clk`` cycle, 1.2 G/s at full rate, so
 the four give 4.8 G/s against the 4.0 G/s that four lanes offer.
 
+Spare cells
+-----------
+
+Every layout carries spare cells, so that a logic fix found after tapeout
+can be made in the metal layers alone, with no new base layers. A spare is a
+standard cell of the kit whose inputs are tied to a tie cell of its cluster
+and whose outputs are open, so it changes no function. The spares are added
+after global placement (``flow/spares.tcl``) and legalised before the
+timing-driven placement, which then spreads the logic round them. They are
+held FIRM from then on, so no later stage moves them. The gates and the tie
+cells are also dont_touch, and so are the tie nets, so that no repair sizes,
+buffers or removes them. The spare flops are not dont_touch, because the
+tree builder stops at a dont_touch flop. Their tied pins keep them off every
+timed path, so no repair touches them either, and ``checks/spare_check``
+holds every spare at its master and place from placement to the final
+layout.
+
+Mix
+~~~
+
+The gates that a logic fix takes are those that the set-base ECO added: 30
+inverters, 15 NOR2, 17 scan flops, 8 AND, 9 OR, 19 AO and OA gates, 4
+buffers and a clock gate. A cluster holds that mix at a smaller scale, with
+NAND and NOR up to four inputs, XOR2, and a delay cell for a hold fix (the
+top's hold slack is +4.9 ps against its +4 ps margin). The gates are the x1
+and x2 strengths of the logic (about 14 kohm of drive at SS), so that a spare
+can drive the wire back from its cluster. Every cell is RVT.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Cells
+     - Inputs tied
+   * - inverter
+     - ``INVx1``, ``INVx4``
+     - 3, 1
+     - high
+   * - buffer
+     - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - high
+   * - NAND of 2, 3 and 4 inputs
+     - ``NAND2x1``, ``NAND3x1``, ``NAND4xp75``
+     - 1 each
+     - high
+   * - NOR of 2, 3 and 4 inputs
+     - ``NOR2x1``, ``NOR3x1``, ``NOR4xp75``
+     - 2, 1, 1
+     - low
+   * - AND2, OR2
+     - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - high, low
+   * - complex gates
+     - ``AO21x1``, ``AOI21x1``, ``OA21x2``, ``OAI21x1``
+     - 1 each
+     - high, high, low, low
+   * - XOR2
+     - ``XOR2x1``
+     - 1
+     - low
+   * - scan flop
+     - ``SDFHx1``
+     - 2
+     - low (clock, data, scan input and enable)
+   * - delay cell
+     - ``HB1xp67``
+     - 1
+     - low
+   * - tie cells
+     - ``TIEHIx1``, ``TIELOx1``
+     - 2 each
+     - none
+
+A cluster holds 23 spares and 4 tie cells. Each tie net drives at most 15
+inputs, well under the flow's fanout limit of 24. The spare flops stay out of
+the scan chains, and the scan check counts them apart. A fix that uses one
+joins it to a chain in metal through its scan input and enable.
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare and tie cells
+     - Share of the placed cells without them
+     - Sited by
+   * - partition, both grades
+     - 8
+     - 216 (184 spares, 32 tie cells)
+     - 1.15% (base), 1.12% (LPDDR5X-9600)
+     - cell area of the logic between the SRAMs
+   * - top, both grades
+     - 14
+     - 378 (322 spares, 56 tie cells)
+     - 1.04% (base), 1.03% (LPDDR5X-9600)
+     - centres of the register groups in the spine and the band
+
+Across the chip that is 46 clusters and 4 x 216 + 378 = 1,242 cells: 276
+inverters and buffers, 322 NAND and NOR, 138 AND, OR and XOR, 184 complex
+gates, 92 scan flops, 46 delay cells and 184 tie cells. They count apart from the
+115,000 placed cells of the layout targets.
+
+The partition's clusters are found by k-means over the cell area of the
+global placement, in 5 um bins, so that they follow its logic. The top's
+logic is scattered over the spine and the band, and its fixes land in small
+register groups (the counters and the register file), so its clusters are
+found by k-means over the centres of the register groups, each weighted by
+the square root of its register count. Each centre then moves to the bin
+within 10 um, clear of the macros and their halos, where the cell area and
+the routing demand of the nets' bounding boxes are least, so that a cluster
+adds the fewest detours.
+
+The cost was judged at global route. Spares placed after the timing-driven
+placement left the base partition one gcell edge over capacity near
+(70.7, 25.1) um, and the LPDDR5X-9600 partition three near (55, 23) um, its
+known hot spot (Design review, row 28). Legalised ahead of the timing-driven
+placement, with their bins chosen by routing demand as well, every layout
+routes clean. The top was tried with 20 clusters and with four more over the
+register file, which gave no more groups within reach, and the latter left
+17.3 ps of setup at route, so 14 clusters stand.
+
+Room for a fix by register group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix takes one spare stage and a wire out to the cluster and back, and it
+must leave the level's sign-off margin (+20 ps, +17 ps at the grade).
+``flow/spare_room.tcl`` derives the room of each register group (a module
+instance, or a generate bank of them) on the routed layout at SS:
+
+* the group's worst setup slack over its registers' data pins and the enable
+  pins of the clock gates ahead of them, because a gated register's enable is
+  captured at the gate's own, earlier clock pin,
+* minus the margin,
+* minus one spare stage, the 90th percentile of the delay of the design's own
+  cells of the spare masters on short wires: 55.8 ps (partition) and 51.5 ps
+  (top), 53.7 and 52.9 ps at the grade,
+* minus the wire, out and back, each way driven by 14.0 kohm (the median
+  drive of the spare logic kinds) on the placement estimate's signal layers
+  (about 36 ohm and 0.18 fF per um): 2 (0.69 R c d + 0.38 r c d²), about
+  3.4 ps per um plus 0.005 ps per um².
+
+The reach of a group is the distance at which its room is used up.
+``checks/spare_check`` holds every group with room to a complete cluster
+within that reach, measured from the centre of its registers, and the
+groups where no fix fits are listed in the level's settings
+(``SPARE_OUT_OF_REACH``). The check fails on any other group out of reach.
+
+.. list-table:: Register groups
+   :header-rows: 1
+
+   * - Layout
+     - Groups
+     - Within reach
+     - No room at any distance
+     - Room, but out of reach
+   * - partition, base
+     - 45
+     - 38
+     - 5
+     - 2
+   * - partition, LPDDR5X-9600
+     - 45
+     - 36
+     - 7
+     - 2
+   * - top, base
+     - 86
+     - 67
+     - 7
+     - 12
+   * - top, LPDDR5X-9600
+     - 86
+     - 59
+     - 7
+     - 20
+
+The partition's groups with no room are its binding paths: ``u_engine``,
+``u_in_fifo``, the line and parked tables (and at the grade ``u_out_fifo``
+and ``u_pipeline``). Out of reach there are ``u_out_fifo`` (3.6 ps of room)
+and ``u_pipeline`` (15.1 ps) in the base grade, and ``u_flip_unit`` and its
+halves at the grade. At the top the lanes and the host response queues have
+no room, and the register file's own registers, five of the eight lane
+counters, the ``SEQ_ERRORS`` count of ``dev0``, one request output queue,
+the ``dev0`` reorder buffer and the ``host0`` queue entries lie 16 to 37 um
+from a cluster against reaches of 2 to 34 um. The LPDDR5X-9600 top adds the response router's channel stages,
+whose memory-port budgets are tighter. ``spare_room.tsv`` and
+``spare_check.rpt`` in each level's reports folder give every group.
+
+A fix in one of these groups is made in one of three ways. Where the fix
+lies on a path of the group with more slack than its worst one, which the
+group figure does not see, it is made with spares as any other, and the
+ECO's timing shows it. Where it does not, but the room allows two stages, a
+spare ``BUFx4`` of the nearest cluster drives the long wire. Otherwise the
+fix needs new base layers, as the set-base ECO did, with a new sign-off.
+
+A metal-only fix
+~~~~~~~~~~~~~~~~
+
+A fix cuts the tie stubs of the spares that it uses (M1, V1 and M2 at the
+pins), joins their pins to the logic and routes the changed nets, with no
+cell added, moved or resized. The fill stays, and a tie cell whose last load
+moves to the fix stays placed. Buffers and delay cells of the clusters serve
+setup, slew and hold fixes in the same way.
+
 Derived sizes and margins
 -------------------------
 

@@ -187,8 +187,39 @@ check then fails for that fault.
        place of the clock gate, a plain multiplexer, a reduced-rate gate
        that never opens, and a ``lo_active`` that follows the select
 
+   * - ``spare_check`` (``make spare-check``, ``eco-spare-check``,
+       ``grade-9600-spare-check``)
+     - reads the placed and the final DEF, the cell LEFs, the scan chain
+       list and the room report of ``flow/spare_room.tcl`` (Design plan,
+       Spare cells)
+     - every cluster complete with the mix of ``SPARE_CELLS``, spare and tie
+       cells 1 to 2% of the other placed cells, every spare input on a tie
+       net of its own cluster that reaches nothing else, every spare output
+       open, no spare in a chain, every spare at its master and place from
+       placement on, the ECO's spares equal to the frozen layout's, and every
+       register group within its reach of a complete cluster unless listed
+       in ``SPARE_OUT_OF_REACH``
+     - 24 to 26 copies: a spare removed, the share pushed over 2% and under
+       1%, inputs opened or moved to another cluster's or level's tie, a tie
+       net joined to a port or a design pin, outputs joined, a spare flop in
+       a chain, spares moved, resized, removed and added after placement,
+       the reference moved, a reach cut, a register unknown, a group in one
+       file only, a listed group dropped, and unreadable files
+   * - ``constraint_check_bad`` (``make LEVEL-constraint-check-bad``)
+     - breaks the placed database three ways and runs the flow's constraint
+       check after placement, which exempts a spare flop's clock pin held by
+       its own cluster's tie cell and nothing else
+     - the check must fail on each copy and pass on the restored database
+     - a real register with its clock on a spare tie, a real register with
+       its clock open, a spare flop on another cluster's tie
+
 The placed cells, slack and IR drop are also goals of the sign-off
-configurations, so the command itself fails a level that misses them.
+configurations, so the command itself fails a level that misses them. The
+placed-cell goals count the spare cells, and the layout targets count the
+115,000 placed cells without them and report the spares and the utilisation
+with and without them. The scan check also counts the scan flops outside the
+chains, which must all be spare flops; a copy with a spare flop renamed
+must fail it.
 
 ``make signoff-9600`` runs the same checks on the LPDDR5X-9600 layouts
 (``grade-9600-...`` targets), with the layout targets at the grade's

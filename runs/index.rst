@@ -457,3 +457,36 @@ are in the files beside this one.
      - n/a
      - partition 5.72 uW at FF, 86.7 uW at SS
      - Release 1.2
+   * - spares after timing-driven placement, first version
+     - ``520f07d`` (earlier draft)
+     - partition, both grades
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 1 edge (base), 3 edges (grade)
+     - n/a
+     - 216 spare and tie cells
+     - Spare cells
+   * - spares legalised ahead of timing-driven placement, all four layouts
+     - ``520f07d``
+     - both, both grades
+     - final, GDS
+     - +39.5, +40.8, +25.0, +20.2 ps
+     - 0
+     - +6.9, +5.7, +7.5, +7.5 ps (FF)
+     - 0
+     - n/a
+     - 216 and 378 spare and tie cells
+     - Spare cells
+   * - siting of the top's clusters, six variants
+     - ``520f07d`` (settings on the command line)
+     - top
+     - final, or stopped at route
+     - +17.3 to +40.8 ps
+     - 0
+     - n/a
+     - 0, one variant 1 edge
+     - n/a
+     - 14 to 20 clusters; 56 to 67 of 86 groups within reach
+     - Spare cells

@@ -1,0 +1,175 @@
+Spare cells
+===========
+
+Every layout now carries clusters of spare cells, added by the placement
+stage (``flow/spares.tcl``), so that a later logic fix can be made in the
+metal layers alone. This record holds the runs that decided where the
+spares go and how they are kept, judged at global route and on the routed
+layouts, and the sign-off of both grades with them. The mix, the counts and
+the room for a fix are derived in the Design plan (Spare cells).
+
+Cost at global route
+--------------------
+
+The first version added the spares after the timing-driven placement and
+let the legaliser put them on the nearest free sites. The base partition
+then overflowed global routing on one gcell edge, and the LPDDR5X-9600
+partition on three, where the grade had no margin left:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+     comment: capacity:18 usage:19 congestion:1
+     bbox = (70.6800, 25.0800) - (71.2500, 25.6500)          base partition
+     comment: capacity:10 usage:11 congestion:1
+     bbox = (54.7200, 22.2300) - (55.2900, 22.8000)          grade partition
+
+Neither edge lies at a cluster, the nearest being 12 to 17 um away. The
+spares took area that the timing-driven placement had already filled, and
+legalising them pushed the logic round them. The fix puts the spares in
+before that placement and holds them, so that the placer spreads the logic
+round them, and sites each cluster in the bin near its centre with the least
+cell area and routing demand (the nets' bounding boxes spread over the
+bins). With both, every layout routes clean.
+
+.. list-table:: Flow figures at SS and FF, before and with the spares
+   :header-rows: 1
+
+   * - Layout
+     - Overflow
+     - Setup, release 1.1 or 1.2
+     - Setup with spares
+     - Hold at FF, before and with
+   * - partition, base
+     - 0 (1 edge in the first version)
+     - +45.4 ps
+     - +39.5 ps
+     - +9.9 ps, +6.9 ps
+   * - top, base
+     - 0
+     - +22.7 ps
+     - +40.8 ps
+     - +6.6 ps, +5.7 ps
+   * - partition, LPDDR5X-9600
+     - 0 (3 edges in the first version)
+     - +25.1 ps
+     - +25.0 ps
+     - +10.1 ps, +7.5 ps
+   * - top, LPDDR5X-9600
+     - 0
+     - +24.0 ps
+     - +20.2 ps
+     - +5.7 ps, +7.5 ps
+
+The flow's figures move by several ps with any change to the placement, so
+the differences are those of a new layout rather than of the spares' load,
+which is a tie net of each cluster.
+
+Siting the top's clusters
+-------------------------
+
+The top's logic lies in the spine and in the band, and its fixes land in
+small register groups such as the counters. Clusters sited by cell area, as
+in the partition, left the register file 25 to 37 um from the nearest
+cluster. Each variant below was a whole top layout with the room and reach
+of ``flow/spare_room.tcl`` and the reach rule of ``checks/spare_check``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Siting
+     - Clusters
+     - Routed setup (flow)
+     - Groups within reach
+   * - cell area
+     - 14
+     - +26.6 ps
+     - 56 of 86
+   * - cell area
+     - 20
+     - +20.4 ps
+     - not measured with the final room figures (31 of 86 with the first,
+       which priced the wire with the weakest spare's drive)
+   * - register-group centres
+     - 14
+     - +40.8 ps
+     - 67 of 86
+   * - register-group centres
+     - 20
+     - +31.7 ps
+     - 65 of 86
+   * - cell area, and 4 more over the register file
+     - 18
+     - +22.7 ps
+     - 57 of 86
+   * - register-group centres, and 4 more over the register file
+     - 18
+     - stopped: one gcell edge over capacity at (378, 113) um
+     - not reached
+   * - the same, the 4 placed where the 14 leave the register file
+       farthest
+     - 18
+     - stopped at route, +17.3 ps
+     - not reached
+
+More clusters did not bring more groups within reach, because each layout
+also moved the slack from which the room is derived. The register-group
+siting with 14 clusters gave the most groups within reach and the most
+slack, and it stands. Two faults were found on the way: a cluster centre
+over the register file's SRAMs found no free bin, so the search now widens,
+and the first room figures read the drive of every loaded corner instead of
+SS alone, which made the reach too long until the query was held to the SS
+libraries.
+
+Room and reach
+--------------
+
+.. code-block:: text
+
+   spare_room: one stage 55.8 ps (90th percentile of 2811 cells); wire out and
+     back 3.325 ps/um + 0.00467 ps/um2 (drive 14.0 kohm, 35.7 ohm/um, 0.172 fF/um)
+   spare_room: 45 register groups, 5 without room for a spare stage      partition
+   spare_room: one stage 51.5 ps (90th percentile of 8069 cells); wire out and
+     back 3.509 ps/um + 0.00494 ps/um2 (drive 14.0 kohm, 35.8 ohm/um, 0.181 fF/um)
+   spare_room: 86 register groups, 7 without room for a spare stage      top
+
+.. list-table:: ``checks/spare_check``, rule reach
+   :header-rows: 1
+
+   * - Layout
+     - Within reach
+     - Out of reach, listed
+   * - partition, base, and the set-base ECO's
+     - 38 of 45
+     - 7
+   * - top, base, and the set-base ECO's
+     - 67 of 86
+     - 19
+   * - partition, LPDDR5X-9600
+     - 36 of 45
+     - 9
+   * - top, LPDDR5X-9600
+     - 59 of 86
+     - 27
+
+The Design plan (Spare cells) names the groups and how a fix there is made.
+The ``SEQ_ERRORS`` count of ``dev0`` is 33.8 um from the nearest cluster
+against a reach of 31.1 um, and that of ``dev1`` 28.2 um against 30.8 um.
+
+The set-base ECO
+----------------
+
+The ECO's target netlist takes the frozen layout's 216 spare and tie cells
+and their 32 tie nets by name, and the take-on kept all of them in place.
+It added 107 cells, removed 23 and moved 5, none of them spares, and
+``make eco-spare-check`` found the ECO's spares equal to the frozen
+layout's at both levels.
+
+Sign-off
+--------
+
+A first sign-off run of the base partition with the spares, on the working
+build, passed every check but the goal on placed cells (19,020 against
+19,000), the fault of row 36 of the Design review, which the new goals mend:
+setup +38.6 ps, hold +6.0 ps, IR drop 0.82%, and ``equiv``, ``lvs`` and
+``structure`` passed with the spares in.
