@@ -490,3 +490,16 @@ are in the files beside this one.
      - n/a
      - 14 to 20 clusters; 56 to 67 of 86 groups within reach
      - Spare cells
+   * - make signoff-9600 and make signoff with spare cells, one clean
+       checkout
+     - ``425e523`` (``make signoff`` from ``2d9f106``)
+     - both, both grades and the ECO
+     - partitions SIGNOFF PASS; base tops OPEN (``drc`` only); grade top
+       FAIL (``gatesim``, one run) and OPEN (``drc``)
+     - +38.6, +50.9, +27.5, +27.5 ps (flat +49.3, +31.1 ps)
+     - 0
+     - +6.0, +5.3, +6.0, +6.6 ps
+     - 0
+     - ``M4.W.3`` over nested SRAMs (2,279 and 2,273, ``tool:``)
+     - 111,680 and 113,994 placed without spares; 987 and 989 hold cells
+     - Spare cells

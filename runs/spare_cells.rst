@@ -173,3 +173,92 @@ build, passed every check but the goal on placed cells (19,020 against
 19,000), the fault of row 36 of the Design review, which the new goals mend:
 setup +38.6 ps, hold +6.0 ps, IR drop 0.82%, and ``equiv``, ``lvs`` and
 ``structure`` passed with the spares in.
+
+The whole sign-off of both grades ran on one clean checkout with an empty
+home folder, ``make signoff-9600`` from ``07177a6`` and ``make signoff``
+from ``2d9f106`` side by side. The first ``make signoff-9600`` found two
+faults, both mended before the run that counts:
+
+* the LPDDR5X-9600 top's sign-off read +3.2 ps of hold at FF, under the
+  +4 ps goal, on ``g_lane[2].u_lane.held_data[41]`` into the ingress SRAM's
+  write data, where the flow's extraction had read +7.5 ps. The grade's top
+  ECO stage now pads hold to 10 ps (``ECO_HOLD_MARGIN``): 13 HB1 cells,
+  hold +6.6 ps at sign-off, setup unchanged at +27.5 ps;
+* the scan check's new broken copy read the wrong module at the top.
+
+A CI run on a clean clone of ``07177a6`` had also failed the floorplan and
+layout checks on the spare flops, which ``2d9f106`` counts apart. ``make
+signoff-9600`` then ran again at ``425e523``, and the checkout of ``make
+signoff`` moved to ``425e523`` before its scan checks' broken copies, the
+only step of ``make signoff`` that the change reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup, hold (ps)
+     - IR drop
+     - Placed cells
+   * - ``btc_channel``
+     - SIGNOFF PASS
+     - +38.6, +6.0
+     - 0.82%
+     - 19,020 (goal 19,216)
+   * - ``btc_top``
+     - SIGNOFF OPEN, ``drc`` on ``M4.W.3`` (2,279 markers) alone
+     - +50.9, +5.3
+     - 1.31%
+     - 36,842 (goal 39,378)
+   * - ``btc_channel_base_invalidate``
+     - SIGNOFF PASS, its seven goals met
+     - +38.7, +5.9
+     - 0.82%
+     - 19,104
+   * - ``btc_top_base_invalidate``
+     - SIGNOFF OPEN, ``drc`` on ``M4.W.3`` (2,279 markers) alone
+     - +50.9, +5.3
+     - 1.31%
+     - 36,842 (goal exactly 36,842)
+   * - ``btc_channel_9600``
+     - SIGNOFF PASS
+     - +27.5, +6.0
+     - 0.76%
+     - 19,534
+   * - ``btc_top_9600``
+     - SIGNOFF FAIL on ``gatesim``, OPEN on ``M4.W.3`` (2,273 markers)
+     - +27.5, +6.6
+     - 1.36%
+     - 37,100
+
+``make signoff`` passed 53 of 55 steps in 130 minutes (the two tops OPEN on
+the ``tool:`` row) and ``make signoff-9600`` 38 of 39 in 74 minutes (the
+top's sign-off). Every own check and its broken copy passed: flat timing
++49.3/+5.3 ps (base), +49.3/+5.3 ps (ECO), +31.1/+6.7 ps (grade); flat
+``ch_clk`` 312.1 ps and 39.5 ps skew (base), 300.2 ps and 46.5 ps (grade);
+``core_clk`` 485.7/53.8 ps and 451.0/60.1 ps; hold cells 987 and 989;
+placed cells without spares 111,680 and 113,994; the drc markers checks
+found every marker inside a nested SRAM; the outline check found the grade's
+outline, pins and top floorplan equal to the base layouts'; the grade's
+views were built and read back.
+
+The grade's top fails ``gatesim`` on ``reset_core`` with the simulator's
+third start state on the synthesised netlist:
+
+.. code-block:: text
+
+   FAIL  gatesim      23 of 24 items passed, 1312 s
+           fail synth/test=reset_core: fails from seed3: BENCH FAIL, after:
+           [18305.000 ns] ERROR: core_rst_n missed the drain of mem2 (0 fills
+           in flight, mem2_rate 1)
+
+The test waited its full 500 ns for four fills of channel 2 that did not
+come, so its rate request found none in flight. The same test passed on the
+RTL, on the routed netlist with the same start state and on the synthesised
+netlist with the other start states, and release 1.2's synthesised top,
+which differs only through the partition's timing views, passed it. The
+cause was not found, and the failure stays listed. In ``make
+signoff-9600``, the power comparison that ``grade-9600-layout-cells`` labels
+release 1.1 now reads the base grade's layouts of the same checkout, which
+carry spares; the label was not changed.
+
