@@ -262,3 +262,9 @@ signoff-9600``, the power comparison that ``grade-9600-layout-cells`` labels
 release 1.1 now reads the base grade's layouts of the same checkout, which
 carry spares; the label was not changed.
 
+``make views``, ``make views-check`` and ``make views-check-bad`` on the same
+checkout, at ``ee419ec``, built the set-base ECO design's views with spare
+cells in 4 minutes. The top timed on the partition's per-mode views is
+within 1.9 ps of its sign-off (setup 52.76 against 50.91 ps in the
+functional modes at SS, hold 5.25 against 5.30 ps at FF), and the broken
+copies failed on the missing clock and the truncated parasitics.
