@@ -975,24 +975,25 @@ module btc_top_tb;
     drain("warm-up", 40000);
   endtask
 
-  // Count accepted lookups over a whole number of core_clk cycles
+  // Count answered lookups over a whole number of core_clk cycles, so that words that only fill the
+  // queues during the window are not counted
   task automatic measure(input string figure, input int cycles, input real goal);
     longint first = 0;
     longint last = 0;
     real per_ns;
     @(negedge core_clk);
-    for (int lane = 0; lane < 4; lane++) first += accepted_total[lane];
+    for (int lane = 0; lane < 4; lane++) first += responded_total[lane];
     window_on = 1;
     window_responses = 0;
     window_misses = 0;
     repeat (cycles) @(negedge core_clk);
     window_on = 0;
-    for (int lane = 0; lane < 4; lane++) last += accepted_total[lane];
+    for (int lane = 0; lane < 4; lane++) last += responded_total[lane];
     per_ns = real'(last - first) / (cycles * core_period);
     $display("FIGURE %s %0.3f", figure, per_ns);
     check_count++;
     if (per_ns < 0.98 * goal) fail($sformatf("%s %0.3f under 98%% of the goal of %0.1f", figure, per_ns, goal));
-    note($sformatf("%s: %0d lookups accepted in %0d core_clk cycles", figure, last - first, cycles));
+    note($sformatf("%s: %0d lookups answered in %0d core_clk cycles", figure, last - first, cycles));
   endtask
 
   function automatic void report_miss_rate(string figure);
