@@ -48,14 +48,19 @@ clock-tree-check:
 clock-tree-check-bad:
 	@$(ROOT)/checks/clock_tree_check_bad --threads 1
 
-# Phases of the channel clock switch in the LPDDR5X-9600 grade's RTL, over
-# every phase of its sources, with broken copies of the switch that must fail
+# Phases of the channel clock switch at both grades' full rate, over every
+# phase of its sources and with ch_rst_n across each switch, with broken
+# copies of the switch that must fail
 .PHONY: clock-switch-check clock-switch-check-bad
 clock-switch-check: grade-9600-rtl
+	@$(ROOT)/checks/clock_switch_check --rtl rtl --out build/check_sim/clock_switch \
+	  --hi-ps 937.5 --lo-ps 1250 --threads 2
 	@$(ROOT)/checks/clock_switch_check --rtl build/grade_9600/rtl --out build/grade_9600/check_sim/clock_switch \
 	  --hi-ps 833.3 --lo-ps 1250 --threads 2
 
 clock-switch-check-bad: grade-9600-rtl
+	@$(ROOT)/checks/clock_switch_check_bad --rtl rtl --out build/check_sim/clock_switch_bad \
+	  --hi-ps 937.5 --lo-ps 1250 --threads 2
 	@$(ROOT)/checks/clock_switch_check_bad --rtl build/grade_9600/rtl \
 	  --out build/grade_9600/check_sim/clock_switch_bad --hi-ps 833.3 --lo-ps 1250 --threads 2
 

@@ -156,9 +156,15 @@ therefore half a ``mem_hi`` period, 468.75 ps. The specification's bound of
 469 ps is that figure rounded, and the testbench measures every phase at the
 forwarded port with ``mem_hi`` at 937.5 ps without rounding.
 
-``ch_rst_n`` is the only reset of the switch. It enters each source domain
-through a two-stage timed synchroniser and selects full rate through the same
-enable handshake, so a reset can never cut a phase. ``core_rst_n`` does not
+``ch_rst_n`` is the only reset of the switch. It enters the ``mem_lo``
+domain through a two-stage timed synchroniser, where one edge closes the
+reduced-rate enable and raises a hold flag (``lo_held``). The full-rate side
+sees the flag through a synchroniser and asks for its source as it does for a
+select change, so its gate opens only once the reduced-rate enable has been
+seen low. It answers with ``hi_took_over``, and the flag falls only after
+that answer has arrived and the reset has been released. A reset at any
+point of a switch, in either direction, therefore goes through the same
+break-before-make handshake and cannot cut a phase. ``core_rst_n`` does not
 reach the switch.
 
 The forwarded clock is taken from the ``ch_clk`` tree, at the net near the
@@ -212,19 +218,20 @@ test and for the constraints, which must still define ``mem_hi`` and
      - Clock
      - Count
      - Reason
-   * - switch enables (``hi_enable``, ``lo_enable``)
+   * - switch enables and handshake flags (``hi_enable``, ``lo_enable``,
+       ``lo_held``, ``hi_took_over``)
      - ``mem_hi``, ``mem_lo``
-     - 2 per partition
+     - 4 per partition
      - They run on the source clocks ahead of the switch in every mode, so
        they cannot shift on ``scan_clk``. In shift ``scan_mode`` holds both
        functional gates closed whatever they contain.
-   * - switch select and enable synchronisers
+   * - switch select, enable and handshake synchronisers
      - ``mem_hi``, ``mem_lo``
-     - 8 per partition
+     - 12 per partition
      - as above
-   * - switch reset synchronisers (``u_hi_rst``, ``u_lo_rst``)
-     - ``mem_hi``, ``mem_lo``
-     - 4 per partition
+   * - switch reset synchroniser (``u_lo_rst``)
+     - ``mem_lo``
+     - 2 per partition
      - as above
    * - switch status synchroniser (``u_lo_at_ch``)
      - ``ch_clk``

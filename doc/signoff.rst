@@ -175,17 +175,26 @@ check then fails for that fault.
        a pin removed, and at the top a partition and an SRAM moved, each
        with the difference named; and files that cannot be read
    * - ``clock_switch_check`` (``make clock-switch-check``)
-     - simulates the channel's clock switch in the grade's RTL with sources
-       of 833.3 and 1250 ps in 544 cases (34 phases of ``mem_lo_clk``
-       against ``mem_hi_clk``, 8 select times, a switch each way), with the
-       kit's models of the gate and merge cells and no delays
-     - every ``ch_clk`` phase at least half the faster period (416.65 ps,
-       the specification's 416.7 ps), no glitch, ``ch_clk`` following the
-       new source within 12 ``mem_lo_clk`` cycles, and ``lo_active``
-       changing once, after the new source runs
+     - simulates the channel's clock switch with ``mem_hi_clk`` at 937.5 ps
+       (frozen RTL) and at 833.3 ps (the grade's RTL) against 1250 ps, with
+       the kit's models of the gate and merge cells and no delays. Switch
+       cases cover 34 phases of ``mem_lo_clk``, 8 select times and a switch
+       each way. Reset cases assert ``ch_rst_n`` for 32 ns in steps of
+       125 ps from two ``mem_hi_clk`` periods before the select change to
+       12 ``mem_lo_clk`` cycles after it, in both directions and at 6
+       phases of ``mem_lo_clk`` (over 1,600 cases), with the select cleared
+       as the transfer engine clears it.
+     - every ``ch_clk`` phase at least half the faster period (468.75 ps,
+       or 416.65 ps for the specification's 416.7 ps), no glitch,
+       ``ch_clk`` following the new source within 12 ``mem_lo_clk``
+       cycles, and ``lo_active`` changing once, after the new source runs.
+       After a reset ``ch_clk`` runs on ``mem_hi_clk`` within 12 cycles
+       and stays there.
      - a switch without the handshake between the enables, a plain AND in
-       place of the clock gate, a plain multiplexer, a reduced-rate gate
-       that never opens, and a ``lo_active`` that follows the select
+       place of the clock gate, a plain multiplexer, a full-rate side that
+       takes the reset itself, a reduced-rate gate that ignores the reset,
+       a reduced-rate gate that never opens, and a ``lo_active`` that
+       follows the select
 
    * - ``spare_check`` (``make spare-check``, ``eco-spare-check``,
        ``grade-9600-spare-check``)

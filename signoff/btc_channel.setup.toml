@@ -41,8 +41,8 @@ reason = "Gray-coded pointers of the crossing FIFOs, which change one bit per st
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_switch.hi_enable*", "u_clock_switch.lo_enable*", "u_engine.select_lo*"]
-reason = "the clock switch's enables and its rate select, each synchronised into the domain that reads it"
+from = ["u_clock_switch.hi_enable*", "u_clock_switch.lo_enable*", "u_clock_switch.lo_held*", "u_clock_switch.hi_took_over*", "u_engine.select_lo*"]
+reason = "the clock switch's enables, its reset handshake flags and its rate select, each synchronised into the domain that reads it"
 
 [[crossing]]
 scheme = "reset"

@@ -9,6 +9,9 @@ module clock_switch_tb;
   parameter int OFFSET_STEPS = 24;
   parameter int SELECT_POSITIONS = 8;
   parameter int SWITCH_CYCLES = 12;
+  parameter int RESET_OFFSETS = 6;
+  parameter real RESET_STEP_PS = 125.0;
+  parameter real RESET_LOW_PS = 32000.0;
 
   // Case timing, in cycles of the slower source
   localparam int RESET_CYCLES = 16;
@@ -24,6 +27,9 @@ module clock_switch_tb;
   int offset_steps = OFFSET_STEPS;
   int select_positions = SELECT_POSITIONS;
   int switch_cycles = SWITCH_CYCLES;
+  int reset_offsets = RESET_OFFSETS;
+  real reset_step = RESET_STEP_PS;
+  real reset_low = RESET_LOW_PS;
   real slow_period;
   real limit;
   real deadline;
@@ -47,6 +53,15 @@ module clock_switch_tb;
     .ch_clk     (ch_clk),
     .lo_active  (lo_active)
   );
+
+  // Clear the select as the transfer engine does, three ch_clk edges after
+  // ch_rst_n falls, so that a reset returns the switch to full rate
+  logic [2:0] engine_reset_stages;
+
+  always @(posedge ch_clk) begin
+    if (engine_reset_stages[2] === 1'b0) select_lo <= 1'b0;
+    engine_reset_stages <= {engine_reset_stages[1:0], ch_rst_n};
+  end
 
   // Record ch_clk, lo_active and the source rising edges
   bit recording = 1'b0;
@@ -85,6 +100,7 @@ module clock_switch_tb;
   real case_offset;
   real case_position;
   string case_anchor;
+  string case_reset = "";
   realtime release_time;
   realtime up_time;
   realtime down_time;
@@ -101,6 +117,9 @@ module clock_switch_tb;
   real shortest_gap [2];
   string shortest_gap_where [2];
   real longest_lock [2];
+  int reset_case_count = 0;
+  real reset_shortest [2];
+  string reset_shortest_where [2];
   string segment_names [3] = '{"before the switch", "after select_lo 0->1", "after select_lo 1->0"};
   string level_names [2] = '{"low", "high"};
 
@@ -118,6 +137,9 @@ module clock_switch_tb;
   endfunction
 
   function automatic string case_name();
+    if (case_reset != "") begin
+      return $sformatf("case %0d, offset %.3f ps, %s", case_count, case_offset, case_reset);
+    end
     return $sformatf("case %0d, offset %.3f ps, select %.3f ps after a mem_hi_clk rise, %s switch anchored",
                      case_count, case_offset, case_position, case_anchor);
   endfunction
@@ -344,6 +366,95 @@ module clock_switch_tb;
     case_shortests.push_back(case_shortest);
   endtask
 
+  // Switch one way and assert ch_rst_n at a given time from the select change
+  task automatic run_reset_case(real offset, real reset_delay, bit to_lo);
+    realtime start = $realtime;
+    realtime select_time;
+    realtime reset_fall;
+    realtime reset_rise;
+    realtime hi_first;
+    realtime lo_first;
+    realtime hi_lock;
+    real case_shortest;
+    int hold_steps = $rtoi($ceil(HOLD_CYCLES * slow_period / hi_period));
+    int direction = to_lo ? 0 : 1;
+
+    case_count++;
+    reset_case_count++;
+    case_offset = offset;
+    case_reset = $sformatf("ch_rst_n falls %.3f ps after select_lo %s", reset_delay, to_lo ? "0->1" : "1->0");
+
+    // Place the select change on mem_hi_clk's grid, with mem_lo_clk rising at the offset from it
+    release_time = on_grid(start + RESET_CYCLES * slow_period);
+    up_time = on_grid(release_time + SETTLE_CYCLES * slow_period);
+    select_time = to_lo ? up_time : on_grid(up_time + hold_steps * hi_period);
+    down_time = to_lo ? 1.0e30 : select_time;
+    reset_fall = on_grid(select_time + reset_delay);
+    reset_rise = on_grid(reset_fall + reset_low);
+    stop_time = on_grid(reset_rise + HOLD_CYCLES * slow_period);
+    hi_first = on_grid(select_time - hi_period * $floor((select_time - start) / hi_period));
+    if (hi_first - start < RESOLUTION) hi_first = on_grid(hi_first + hi_period);
+    lo_first = on_grid(select_time + offset - lo_period * $floor((select_time + offset - start) / lo_period));
+    if (lo_first - start < RESOLUTION) lo_first = on_grid(lo_first + lo_period);
+
+    ch_times.delete();
+    ch_levels.delete();
+    hi_rises.delete();
+    lo_rises.delete();
+    active_times.delete();
+    active_levels.delete();
+    ch_rst_n = 1'b0;
+    select_lo = 1'b0;
+
+    // Run both sources, release the reset, switch and reset again
+    fork
+      begin
+        #(hi_first - $realtime);
+        while ($realtime < stop_time) begin
+          mem_hi_clk = 1'b1;
+          #(hi_period / 2.0) mem_hi_clk = 1'b0;
+          #(hi_period / 2.0);
+        end
+      end
+      begin
+        #(lo_first - $realtime);
+        while ($realtime < stop_time) begin
+          mem_lo_clk = 1'b1;
+          #(lo_period / 2.0) mem_lo_clk = 1'b0;
+          #(lo_period / 2.0);
+        end
+      end
+      begin
+        #(release_time - $realtime);
+        ch_rst_n = 1'b1;
+        recording = 1'b1;
+        #(up_time - $realtime) select_lo = 1'b1;
+        if (!to_lo) begin
+          #(select_time - $realtime) select_lo = 1'b0;
+        end
+        #(stop_time - $realtime) recording = 1'b0;
+      end
+      begin
+        #(reset_fall - $realtime) ch_rst_n = 1'b0;
+        #(reset_rise - $realtime) ch_rst_n = 1'b1;
+      end
+    join
+
+    // Check every phase, and that ch_clk runs on mem_hi_clk from the reset to the end
+    check_phases(case_shortest);
+    check_follow("mem_hi_clk", hi_rises, hi_period, reset_fall, stop_time, -1, hi_lock);
+    if (lo_active !== 1'b0) begin
+      fail($sformatf("lo_active is %b at the end, after the reset", lo_active));
+    end
+    if (case_shortest < reset_shortest[direction]) begin
+      reset_shortest[direction] = case_shortest;
+      reset_shortest_where[direction] = case_name();
+    end
+    switch_count++;
+    case_shortests.push_back(case_shortest);
+    case_reset = "";
+  endtask
+
   real offsets[$];
 
   // Add an offset once, wrapped into one mem_hi_clk period
@@ -365,7 +476,11 @@ module clock_switch_tb;
     void'($value$plusargs("offset_steps=%d", offset_steps));
     void'($value$plusargs("select_positions=%d", select_positions));
     void'($value$plusargs("switch_cycles=%d", switch_cycles));
-    if (hi_period <= 0.0 || lo_period <= 0.0 || offset_steps < 1 || select_positions < 1 || switch_cycles < 1) begin
+    void'($value$plusargs("reset_offsets=%d", reset_offsets));
+    void'($value$plusargs("reset_step_ps=%f", reset_step));
+    void'($value$plusargs("reset_low_ps=%f", reset_low));
+    if (hi_period <= 0.0 || lo_period <= 0.0 || offset_steps < 1 || select_positions < 1 || switch_cycles < 1 ||
+        reset_offsets < 1 || reset_step <= 0.0 || reset_low <= 0.0) begin
       $fatal(1, "clock_switch_tb: bad settings, periods %f and %f ps, %0d offsets, %0d positions",
              hi_period, lo_period, offset_steps, select_positions);
     end
@@ -375,6 +490,7 @@ module clock_switch_tb;
     foreach (shortest[segment, level]) shortest[segment][level] = 1.0e30;
     foreach (shortest_gap[direction]) shortest_gap[direction] = 1.0e30;
     foreach (longest_lock[direction]) longest_lock[direction] = 0.0;
+    foreach (reset_shortest[direction]) reset_shortest[direction] = 1.0e30;
 
     // Sweep offsets over one mem_hi_clk period, and add edges that meet or miss by one step
     for (int step = 0; step < offset_steps; step++) add_offset(step * hi_period / offset_steps);
@@ -403,6 +519,21 @@ module clock_switch_tb;
                index + 1, offsets.size(), offsets[index], case_count, failures, shortest_phase);
     end
 
+    // Assert ch_rst_n across each switch, from two mem_hi_clk periods before the
+    // select change to the switch deadline after it, at several mem_lo_clk phases
+    $display("clock_switch_tb: reset sweep, %0d offsets, ch_rst_n low %.3f ns, steps of %.3f ps", reset_offsets,
+             reset_low / 1000.0, reset_step);
+    for (int step = 0; step < reset_offsets; step++) begin
+      real offset = wrap(step * hi_period / reset_offsets + lo_period / 7.0, hi_period);
+      for (int to_lo = 1; to_lo >= 0; to_lo--) begin
+        for (real delay = -2.0 * hi_period; delay <= deadline + RESOLUTION / 2.0; delay += reset_step) begin
+          run_reset_case(offset, on_grid(delay), to_lo[0]);
+        end
+      end
+      $display("clock_switch_tb: reset offset %0d of %0d (%.3f ps) done, %0d reset cases, %0d failures", step + 1,
+               reset_offsets, offset, reset_case_count, failures);
+    end
+
     // Report the figures
     shortest_cases = 0;
     foreach (case_shortests[index]) begin
@@ -424,6 +555,13 @@ module clock_switch_tb;
              longest_lock[1] / 1000.0);
     $display("clock_switch_tb: shortest phase %.3f ps, first as the %s, reached in %0d of %0d cases",
              shortest_phase, shortest_where, shortest_cases, case_count);
+    foreach (reset_shortest[direction]) begin
+      $display("clock_switch_tb: shortest phase with ch_rst_n in a switch %s: %.3f ps (%s)",
+               direction == 0 ? "to mem_lo_clk" : "to mem_hi_clk", reset_shortest[direction],
+               reset_shortest_where[direction]);
+    end
+    $display("clock_switch_tb: %0d reset cases, steps of %.3f ps over %.3f ns, %0d offsets", reset_case_count,
+             reset_step, (deadline + 2.0 * hi_period) / 1000.0, reset_offsets);
     $display("clock_switch_tb: %0d cases, %0d switches, %0d phases measured", case_count, switch_count, pulse_count);
     if (failures > 0) begin
       $fatal(1, "clock_switch_tb: FAIL, %0d failures in %0d cases, shortest ch_clk phase %.3f ps, limit %.3f ps",

@@ -10,8 +10,11 @@ module clock_switch (
   output logic lo_active
 );
 
-  logic hi_rst_n;
   logic lo_rst_n;
+  logic lo_held;
+  logic lo_held_at_hi;
+  logic hi_took_over;
+  logic took_over_at_lo;
   logic select_lo_at_hi;
   logic select_lo_at_lo;
   logic hi_enable;
@@ -23,14 +26,7 @@ module clock_switch (
   logic scan_gated;
   logic lo_enable_at_ch;
 
-  // Synchronise the channel reset into each source domain
-  reset_sync_timed #(.STAGES(2)) u_hi_rst (
-    .clk       (mem_hi_clk),
-    .rst_n_in  (ch_rst_n),
-    .scan_mode (1'b0),
-    .rst_n_out (hi_rst_n)
-  );
-
+  // Synchronise the channel reset into the reduced-rate domain
   reset_sync_timed #(.STAGES(2)) u_lo_rst (
     .clk       (mem_lo_clk),
     .rst_n_in  (ch_rst_n),
@@ -63,13 +59,39 @@ module clock_switch (
     .q   (hi_enable_at_lo)
   );
 
-  // Enable a source only once the other one is off; reset asks for full rate
+  sync_bit u_held_at_hi (
+    .clk (mem_hi_clk),
+    .d   (lo_held),
+    .q   (lo_held_at_hi)
+  );
+
+  sync_bit u_took_over_at_lo (
+    .clk (mem_lo_clk),
+    .d   (hi_took_over),
+    .q   (took_over_at_lo)
+  );
+
+  // Hold the reduced-rate side off from its reset until the full-rate side has taken over
+  // The reset reaches the full-rate side only through lo_held, which rises
+  // with the edge that closes lo_enable. It falls only after the full-rate
+  // side has answered with its gate open, so a reset at any point of a switch
+  // goes through the same break-before-make handshake as a select change.
+  always_ff @(posedge mem_lo_clk) begin
+    if (!lo_rst_n) begin
+      lo_held <= 1'b1;
+    end else if (took_over_at_lo) begin
+      lo_held <= 1'b0;
+    end
+  end
+
+  // Enable a source only once the other one is off; a held reduced-rate side asks for full rate
   always_ff @(posedge mem_hi_clk) begin
-    hi_enable <= (!select_lo_at_hi || !hi_rst_n) && !lo_enable_at_hi;
+    hi_enable <= (!select_lo_at_hi || lo_held_at_hi) && !lo_enable_at_hi;
+    hi_took_over <= hi_enable && lo_held_at_hi;
   end
 
   always_ff @(posedge mem_lo_clk) begin
-    lo_enable <= select_lo_at_lo && lo_rst_n && !hi_enable_at_lo;
+    lo_enable <= select_lo_at_lo && lo_rst_n && !lo_held && !hi_enable_at_lo;
   end
 
   // Gate each source; the latch inside the gate keeps every phase whole
