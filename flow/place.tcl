@@ -29,6 +29,14 @@ foreach inst [$block getInsts] {
   lappend pin_blockages [create_blockage -region $region -max_density $::env(MACRO_PIN_DENSITY)]
 }
 
+# Pad the cells with the most pins
+# Where the placer packs them, their pins need more horizontal tracks than a
+# gcell has. The padding holds through every legalisation of this stage.
+set padded [lsort -unique [lmap cell [get_lib_cells -quiet $::env(PLACE_PAD_MASTERS)] {get_name $cell}]]
+if {[llength $padded] > 0} {
+  set_placement_padding -masters $padded -left $::env(PLACE_PAD_SITES) -right $::env(PLACE_PAD_SITES)
+}
+
 # Place for wire length
 global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
