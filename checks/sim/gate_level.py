@@ -22,7 +22,9 @@ OTHER_FLAVOURS = ("_ASAP7_75t_L", "_ASAP7_75t_SL")
 # Output ports that carry data words rather than control
 # scan_out carries the last register of a chain, which needs no reset, and
 # means nothing outside shift.
-DATA_PATTERNS = ("*_data*", "*wdata*", "*rdata*", "*_addr*", "*_id*", "scan_out")
+# Data buses, matched on the whole port name, so that a strobe such as
+# mem_wdata_valid stays a control output
+DATA_PATTERNS = ("*_data", "*_wdata", "*_rdata", "*_addr", "*_id", "scan_out")
 
 
 class Failure(Exception):
