@@ -447,7 +447,11 @@ Known limitations
   included. If retraining is long, the parked slots fill and new lookups,
   hits too, wait at issue.
 * A controller that holds back ``memK_wdone`` holds back the done report of
-  every later flip to that channel.
+  every later flip to that channel. Once that channel's four command slots
+  and its crossing FIFO are full, the command source stops, so later flips
+  and settings of every channel wait as well.
+* With uniformly random channels the block sustains about 3.5 G lookups/s,
+  because each partition takes at most one word per ``core_clk`` cycle.
 * The top's sign-off times each partition by its Liberty view. Paths inside
   a partition are checked by the partition's own sign-off and by a flat
   timing run of the whole hierarchy.

@@ -411,7 +411,8 @@ The partition changes rate only with the controller's agreement:
 4. The partition switches ``ch_clk``. The clock stops for a few cycles of the
    slower source and restarts at the new rate with no short phase. The clock
    period that contains the stop lasts at least two ``memK_lo_clk`` periods
-   (2.5 ns).
+   (2.5 ns). This bound holds for a rate change. When ``ch_rst_n`` returns
+   the switch to full rate, only the phase rule holds.
 5. The partition issues commands again. The controller holds ``cmd_ready``
    and ``wdata_ready`` low until its retraining is complete.
 
@@ -490,8 +491,8 @@ with each other, with one 46-bit word:
 The result bits overlay the top of the echoed page, which the top keeps no
 use for: ``[17]`` bias, ``[18]`` miss, ``[19]`` a fill was issued for this
 request, ``[20]`` a write-back was made (flips), ``[21]`` the channel's rate
-in force when the word was written. An unsupported lane opcode is answered
-with bias 0 and no cache access.
+in force when the word was written. For a flip, [17] is the new bias. An
+unsupported lane opcode is answered with bias 0 and no cache access.
 
 Register map
 ------------
@@ -507,7 +508,8 @@ change only as ``reg_ack`` rises, and otherwise keep the values of the last
 access (0 after ``reg_rst_n``). An
 access to an address not in the table, or a write to a read-only register,
 answers with ``reg_error`` 1 and changes nothing. Reads of unused bits
-return 0.
+return 0. ``reg_rdata`` is 0 for a write and for an access answered with
+``reg_error``.
 
 .. list-table::
    :header-rows: 1
@@ -539,7 +541,10 @@ return 0.
      - 0
      - [3:0] requested rate of each channel (a write sends a set-rate command
        to each channel whose bit changes); [7:4] RO, rate in force as last
-       reported by each channel
+       reported by each channel. After ``core_rst_n`` a channel keeps its
+       rate while [3:0] and [7:4] read 0, and [7:4] shows the rate again once
+       the channel answers a word. To return such a channel to full rate,
+       write its bit 1 and then 0.
    * - 0x030
      - ``FLIP_CMD``
      - WO
@@ -583,10 +588,12 @@ return 0.
 
 Counters are 32 bits and wrap. The channel counters count the partition's
 answers: a lookup answered with status 0 is a hit when ``miss`` is 0 and a
-miss otherwise. ``ID`` and ``SCRATCH`` lie in the ``reg_clk`` domain. Every
+miss otherwise. ``lookups`` counts every lane word that the channel answers,
+whatever its status; hits and misses count the answers with status 0 only. ``ID`` and ``SCRATCH`` lie in the ``reg_clk`` domain. Every
 other register lies in the ``core_clk`` domain, and while ``core_rst_n`` holds
 that domain in reset an access to one answers at once with ``reg_error`` and
-changes nothing.
+changes nothing. An access that starts within three ``reg_clk`` cycles after
+``core_rst_n`` rises can still be answered this way.
 
 A flip changes a page's bias. A write of ``FLIP_CMD`` is done when the flip is
 queued. The flip enters its channel when the command source sends it, and

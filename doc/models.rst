@@ -275,7 +275,9 @@ not yet fix. Each is checked by the model named.
      - messages
    * - ``core_rst_n`` returns the requested rate to full. A rate handshake in
        progress is completed first, because the handshake lies in the
-       ``ch_clk`` part that ``core_rst_n`` does not clear.
+       ``ch_clk`` part that ``core_rst_n`` does not clear. The partition
+       design instead keeps the rate in force across ``core_rst_n``, while
+       ``RATE`` reads 0.
      - messages
    * - A flip to the bias that a page already has is answered in order after
        every earlier command. It is therefore never reported done before an

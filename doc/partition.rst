@@ -288,8 +288,9 @@ A command that finishes at respond while it is the oldest open command is
 answered there. Any other command that finishes is marked done with its
 result bits in its slot. The oldest slot, once done, is issued ahead of
 replays and passes the pipeline like any word, and its slot frees when the
-answer is written. Lookups continue past every open command, so a flip that
-waits for ``mem_wdone`` stops only requests to its own line.
+answer is written. Lookups continue past every open command. A flip that
+waits for ``mem_wdone`` holds the flip unit, so the next flip parks, with the
+requests to its line behind it.
 
 A parked word keeps its command slot in its opcode field, which is 0 for every
 word that can park (a lookup or a flip). The field is cleared again on

@@ -622,7 +622,8 @@ cycle remove that limit on the request side, and the per-lane response queues
 remove it on the response side.
 
 The throughput is measured after warm-up with each channel's pages inside its
-128 cached lines and with no flips or commands in the window. The top
+128 cached lines, with each lane's requests spread evenly over the channels,
+and with no flips or commands in the window. The top
 testbench also reports the figure for uniformly random channels.
 
 Miss tolerance
