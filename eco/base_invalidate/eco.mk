@@ -12,9 +12,13 @@ ECO_CHANNEL := $(ECO_BUILD)/btc_channel
 ECO_TOP := $(ECO_BUILD)/btc_top
 ECO_CHANNEL_RTL = $(sort $(wildcard $(ECO_RTL)/common/*.sv)) $(sort $(wildcard $(ECO_RTL)/channel/*.sv))
 
-# The patched copy is made ahead of the recipe that lists its files
-.PHONY: eco-base-invalidate eco-base-invalidate-rtl eco-base-invalidate-signoff
-eco-base-invalidate-rtl: top-final
+# The patched copy is made ahead of the recipe that lists its files. CI
+# takes it alone for the function checks; the layouts take it after the
+# frozen top.
+.PHONY: eco-base-invalidate eco-base-invalidate-rtl eco-base-invalidate-patch eco-base-invalidate-signoff
+eco-base-invalidate-rtl: top-final eco-base-invalidate-patch
+
+eco-base-invalidate-patch:
 	@mkdir -p $(ECO_BUILD)
 	@$(STAGE) eco_rtl $(ECO_BUILD)/rtl.stamp $(ECO_RTL)/channel/lookup_pipeline.sv \
 	  --in $(ECO_FOLDER)/rtl.patch $(sort $(wildcard $(ROOT)/rtl/*/*.sv)) \
