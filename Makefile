@@ -48,6 +48,12 @@ clock-tree-check:
 clock-tree-check-bad:
 	@$(ROOT)/checks/clock_tree_check_bad --threads 1
 
+# Throughput of the top testbench's workload in longer and later windows,
+# outside CI
+.PHONY: throughput-window
+throughput-window:
+	@$(ROOT)/checks/throughput_window
+
 # Phases of the channel clock switch at both grades' full rate, over every
 # phase of its sources and with ch_rst_n across each switch, with broken
 # copies of the switch that must fail
