@@ -454,9 +454,9 @@ to 38 are the faults found in the plan before it was built, and rows 39 to
        exactly 36,645) count spares, so 216 partition spares take 18,804
        cells to 19,020 and fail the goal.
      - medium
-     - The partition goals are 19,216 and the top's 39,378, each release
-       1.1's goal plus exactly the level's spares. The ECO top's exact goal
-       is the new frozen top's count, 36,842 (36,464 cells and 378 spares),
+     - Each level's goal is its share of the 115,000 target plus exactly
+       its spares: 19,316 for a partition and 38,978 for the top. The ECO
+       top's exact goal is the frozen top's count, spares included,
        because the frozen top is a new layout. The 115,000 target of the
        layout targets counts no spares.
      - * sign-off goals of every configuration

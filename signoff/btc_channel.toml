@@ -9,13 +9,13 @@ def = "build/btc_channel/final.def"
 gds = "build/btc_channel/final.gds"
 
 # Release 1.1 targets, with the spare cells
-# Four partitions and the top place at most 115,000 cells, 4 x 19,000 and
-# 39,000, and the sign-off counts the 216 spare and tie cells of the
-# partition on top (Design plan, Spare cells). The slack and drop keep the
+# Four partitions and the top place at most 115,000 cells, shared as
+# 4 x 19,100 and 38,600, and the sign-off counts the 216 spare and tie cells
+# of the partition on top (Design plan, Spare cells). The slack and drop keep the
 # room that the Design plan holds for an ECO (Margins held for an ECO).
 [[goal]]
 figure = "placed_cells"
-max = 19216
+max = 19316
 
 [[goal]]
 figure = "setup_slack_ns"

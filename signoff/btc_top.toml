@@ -17,13 +17,13 @@ gds = "build/btc_channel/final.gds"
 lib = { slow = "build/btc_channel/abstract/btc_channel_SS.lib", typical = "build/btc_channel/abstract/btc_channel_TT.lib", fast = "build/btc_channel/abstract/btc_channel_FF.lib" }
 
 # Release 1.1 targets, with the spare cells
-# Four partitions and the top place at most 115,000 cells, 4 x 19,000 and
-# 39,000, and the sign-off counts the 378 spare and tie cells of the top on
-# top (Design plan, Spare cells). The slack and drop keep the room that the
+# Four partitions and the top place at most 115,000 cells, shared as
+# 4 x 19,100 and 38,600, and the sign-off counts the 378 spare and tie cells
+# of the top on top (Design plan, Spare cells). The slack and drop keep the room that the
 # Design plan holds for an ECO (Margins held for an ECO).
 [[goal]]
 figure = "placed_cells"
-max = 39378
+max = 38978
 
 [[goal]]
 figure = "setup_slack_ns"
