@@ -2,7 +2,7 @@ Design review
 =============
 
 The design was reviewed twice, and its set-base ECO, its LPDDR5X-9600
-grade and its spare cells once each, by working concrete cases through it and recomputing its
+grade, its spare cells and its clock switch repair once each, by working concrete cases through it and recomputing its
 budgets. Each row below is a fault that a
 case showed, with the change that followed or the reason for none. The
 covering runs are named as in the Verification document, where you will find
@@ -532,3 +532,45 @@ to 38 are the faults found in the plan before it was built, and rows 39 to
      - Leakage is reported at FF and at SS (100 C), where it is 8 to 12
        times TT.
      - * ``make grade-9600-layout-cells``
+
+Review of the clock switch repair
+---------------------------------
+
+A reviewer with no part in the repair read the switch, its plan and its
+rules, and worked switches, resets and select changes through it, with
+synchronisers one edge early or late. Resets at every point of a switch,
+two resets back to back, start-up from X and scan mode gave no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 45
+     - A ``select_lo`` that returns to 0 on the third ``ch_clk`` edge after
+       it rose can be seen high on ``mem_lo_clk`` together with
+       ``hi_enable`` low, so both gates open and ``ch_clk`` gets a low phase
+       of 25 ps (2.65 ps at 833.3 ps). 37 and 40 of 2,400 select-pulse
+       cases failed.
+     - medium
+     - None. The transfer engine changes ``select_lo`` only in its
+       acknowledge step and holds it until ``lo_active`` follows, and its
+       reset goes through the reduced-rate side first, so the channel
+       cannot make the pulse. A switch that takes the select only through
+       one grant from the full-rate side would close it, at the cost of a
+       slower switch back to full rate (Design plan, Clock switch).
+     - * none in the project. The review's own reset sweep, with the
+         engine's select register launched 0 to 300 ps after each edge,
+         gave no fault in 5,280 cases.
+   * - 46
+     - The switch check launches ``select_lo`` with no delay after a clock
+       edge and holds every select for 24 slow cycles, so it cannot show
+       row 45.
+     - low
+     - None, since the engine cannot make the pulse. The check's reset cases
+       clear the select as the engine does.
+     - * ``make clock-switch-check``

@@ -167,6 +167,12 @@ point of a switch, in either direction, therefore goes through the same
 break-before-make handshake and cannot cut a phase. ``core_rst_n`` does not
 reach the switch.
 
+The interlock needs a select that stays until ``lo_active`` follows it, as
+the transfer engine keeps it. A select that returns on the third ``ch_clk``
+edge after a change can be seen on the ``mem_lo`` side together with the
+full-rate enable already low, and both gates then open (Design review,
+row 45).
+
 The forwarded clock is taken from the ``ch_clk`` tree, at the net near the
 memory port whose arrival, with the port buffer, comes closest to the mean
 arrival at the port registers. The memory port budgets count from that mean

@@ -133,8 +133,12 @@ check then fails for that fault.
      - simulates the routed netlist in four states from X with the clocks
        running, holds every reset for its minimum length and samples the
        outputs for 400 ns after the release
-     - no valid, ready, acknowledge, error, rate or clock output is X or Z
-     - the driving flop of one control output loses its reset
+     - no output is X or Z other than the data buses (``*_data``,
+       ``*_wdata``, ``*_rdata``, ``*_addr``, ``*_id``, ``scan_out``), which
+       are noted only. The partition's 7 and the top's 30 control outputs
+       are judged and listed.
+     - the driving flop of one control output loses its reset, and so does
+       that of a write-data valid strobe (inside the partition at the top)
    * - ``flat_timing`` (``make flat-timing``)
      - times the top with its four partitions flat, in every mode at SS and
        FF, from both levels' sign-off netlists and SPEF joined at the
