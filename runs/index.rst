@@ -503,3 +503,38 @@ are in the files beside this one.
      - ``M4.W.3`` over nested SRAMs (2,279 and 2,273, ``tool:``)
      - 111,680 and 113,994 placed without spares; 987 and 989 hold cells
      - Spare cells
+   * - clock switch with ch_rst_n across each switch, before and after the
+       repair
+     - ``7e71478`` (before: its parent's switch)
+     - partition RTL, both grades
+     - ``make clock-switch-check``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - before: 85 and 66 failing cases, shortest phase 22.3 and 39.9 ps;
+       after: PASS, 468.750 and 416.650 ps
+     - Clock switch and ch_rst_n
+   * - partition with the repaired switch, density and placement variants
+     - ``7e71478`` (settings on the command line)
+     - partition, both grades
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 6 edges at 0.62, 5 at 0.60, 2 at 0.64, 7 routability-driven
+     - n/a
+     - n/a
+     - Clock switch and ch_rst_n
+   * - partition with padding of OA331, AO332 and AO32 cells
+     - ``44da950``
+     - partition, both grades
+     - final, GDS
+     - +47.9 and +25.0 ps
+     - 0
+     - +8.7 and +7.9 ps (FF)
+     - 0
+     - n/a
+     - 19,261 and 19,284 placed
+     - Clock switch and ch_rst_n

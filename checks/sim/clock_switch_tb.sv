@@ -279,33 +279,8 @@ module clock_switch_tb;
     end
   endfunction
 
-  task automatic run_case(real offset, real position, bit anchor_down);
-    realtime start = $realtime;
-    realtime anchor;
-    realtime hi_first;
-    realtime lo_first;
-    realtime hi_lock;
-    realtime lo_lock;
-    realtime reset_lock;
-    real case_shortest;
-    int hold_steps = $rtoi($ceil(HOLD_CYCLES * slow_period / hi_period));
-
-    case_count++;
-    case_offset = offset;
-    case_position = position;
-    case_anchor = anchor_down ? "1->0" : "0->1";
-
-    // Place both selects on mem_hi_clk's grid, and the anchored one where mem_lo_clk rises at the offset
-    release_time = on_grid(start + RESET_CYCLES * slow_period);
-    anchor = on_grid(release_time + SETTLE_CYCLES * slow_period + (anchor_down ? hold_steps * hi_period : 0.0));
-    up_time = on_grid(anchor + position - (anchor_down ? hold_steps * hi_period : 0.0));
-    down_time = on_grid(up_time + hold_steps * hi_period);
-    stop_time = on_grid(down_time + hold_steps * hi_period);
-    hi_first = on_grid(anchor - hi_period * $floor((anchor - start) / hi_period));
-    if (hi_first - start < RESOLUTION) hi_first = on_grid(hi_first + hi_period);
-    lo_first = on_grid(anchor + offset - lo_period * $floor((anchor + offset - start) / lo_period));
-    if (lo_first - start < RESOLUTION) lo_first = on_grid(lo_first + lo_period);
-
+  // Clear the records and hold the switch in reset with the select at 0
+  function automatic void start_case();
     ch_times.delete();
     ch_levels.delete();
     hi_rises.delete();
@@ -314,8 +289,15 @@ module clock_switch_tb;
     active_levels.delete();
     ch_rst_n = 1'b0;
     select_lo = 1'b0;
+  endfunction
 
-    // Run both sources, release the reset and switch both ways
+  // Run both sources to the end of the case, mem_hi_clk rising at the anchor and mem_lo_clk at the offset from it
+  task automatic run_sources(realtime start, realtime anchor, real offset);
+    realtime hi_first = on_grid(anchor - hi_period * $floor((anchor - start) / hi_period));
+    realtime lo_first = on_grid(anchor + offset - lo_period * $floor((anchor + offset - start) / lo_period));
+
+    if (hi_first - start < RESOLUTION) hi_first = on_grid(hi_first + hi_period);
+    if (lo_first - start < RESOLUTION) lo_first = on_grid(lo_first + lo_period);
     fork
       begin
         #(hi_first - $realtime);
@@ -333,6 +315,35 @@ module clock_switch_tb;
           #(lo_period / 2.0);
         end
       end
+    join
+  endtask
+
+  task automatic run_case(real offset, real position, bit anchor_down);
+    realtime start = $realtime;
+    realtime anchor;
+    realtime hi_lock;
+    realtime lo_lock;
+    realtime reset_lock;
+    real case_shortest;
+    int hold_steps = $rtoi($ceil(HOLD_CYCLES * slow_period / hi_period));
+
+    case_count++;
+    case_offset = offset;
+    case_position = position;
+    case_anchor = anchor_down ? "1->0" : "0->1";
+
+    // Place both selects on mem_hi_clk's grid, and the anchored one where mem_lo_clk rises at the offset
+    release_time = on_grid(start + RESET_CYCLES * slow_period);
+    anchor = on_grid(release_time + SETTLE_CYCLES * slow_period + (anchor_down ? hold_steps * hi_period : 0.0));
+    up_time = on_grid(anchor + position - (anchor_down ? hold_steps * hi_period : 0.0));
+    down_time = on_grid(up_time + hold_steps * hi_period);
+    stop_time = on_grid(down_time + hold_steps * hi_period);
+
+    start_case();
+
+    // Run both sources, release the reset and switch both ways
+    fork
+      run_sources(start, anchor, offset);
       begin
         #(release_time - $realtime);
         ch_rst_n = 1'b1;
@@ -372,8 +383,6 @@ module clock_switch_tb;
     realtime select_time;
     realtime reset_fall;
     realtime reset_rise;
-    realtime hi_first;
-    realtime lo_first;
     realtime hi_lock;
     real case_shortest;
     int hold_steps = $rtoi($ceil(HOLD_CYCLES * slow_period / hi_period));
@@ -392,38 +401,12 @@ module clock_switch_tb;
     reset_fall = on_grid(select_time + reset_delay);
     reset_rise = on_grid(reset_fall + reset_low);
     stop_time = on_grid(reset_rise + HOLD_CYCLES * slow_period);
-    hi_first = on_grid(select_time - hi_period * $floor((select_time - start) / hi_period));
-    if (hi_first - start < RESOLUTION) hi_first = on_grid(hi_first + hi_period);
-    lo_first = on_grid(select_time + offset - lo_period * $floor((select_time + offset - start) / lo_period));
-    if (lo_first - start < RESOLUTION) lo_first = on_grid(lo_first + lo_period);
 
-    ch_times.delete();
-    ch_levels.delete();
-    hi_rises.delete();
-    lo_rises.delete();
-    active_times.delete();
-    active_levels.delete();
-    ch_rst_n = 1'b0;
-    select_lo = 1'b0;
+    start_case();
 
     // Run both sources, release the reset, switch and reset again
     fork
-      begin
-        #(hi_first - $realtime);
-        while ($realtime < stop_time) begin
-          mem_hi_clk = 1'b1;
-          #(hi_period / 2.0) mem_hi_clk = 1'b0;
-          #(hi_period / 2.0);
-        end
-      end
-      begin
-        #(lo_first - $realtime);
-        while ($realtime < stop_time) begin
-          mem_lo_clk = 1'b1;
-          #(lo_period / 2.0) mem_lo_clk = 1'b0;
-          #(lo_period / 2.0);
-        end
-      end
+      run_sources(start, select_time, offset);
       begin
         #(release_time - $realtime);
         ch_rst_n = 1'b1;
