@@ -273,7 +273,7 @@ own grid above M8 is not part of this share.
 Deliverables
 ------------
 
-Releases 1.0 and 1.1 hand off the set-base ECO's design: the frozen
+Every release hands off the set-base ECO's design: the frozen
 layouts with the set-base invalidation taken on by each partition (Sign-off
 document, Functional ECO). On it a set-base command empties the channel's cache, so a
 lookup returns the bias of the table in force at its place in the request
@@ -344,7 +344,7 @@ partitions'.
 LPDDR5X-9600 grade
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.2 holds two builds of the hand-off design. You take release 1.1's
+The repository holds two builds of the hand-off design. You take the base
 build (``make signoff``, ``make views``) for LPDDR5X-8533 controllers and
 the grade's build (``make signoff-9600``, ``make views-9600``) for
 LPDDR5X-9600 controllers. Both keep the 800 MHz reduced rate.
@@ -370,7 +370,7 @@ To move a chip from one build to the other you change only these:
      - from the same views folders
      - from the grade's views folders
    * - GDS and netlist
-     - release 1.1's hand-off layouts (the set-base ECO's), in the same
+     - the base build's hand-off layouts (the set-base ECO's), in the same
        views folders
      - the grade's layouts, in the same cells and pins
 
@@ -383,13 +383,13 @@ instead. Its ``memK_hi_clk`` sources and the full-rate ``ch_clk`` run at
 each way (40% of the period). Everything else in these notes holds for it
 unchanged: the reduced rate, ``core_clk``, the register port, scan, resets,
 the controller obligations and the power feed. Its design is the set-base
-ECO's, so a set-base command empties the channel's cache as in releases 1.0
-and 1.1.
+ECO's, so a set-base command empties the channel's cache as in the base
+build.
 
-The grade is a drop-in. Its partitions and top have release 1.1's outline,
+The grade is a drop-in. Its partitions and top have the base build's outline,
 die area, pin positions and pin orders, and the top has the same floorplan
 (``make grade-9600-outline-check`` compares every pin and every partition
-and SRAM placement with release 1.1's layouts). Inside, the partition is a
+and SRAM placement with the base build's layouts). Inside, the partition is a
 new layout whose synthesis uses LVT and SLVT cells where the 833.3 ps clock
 needs them, and whose last stage returns the cells that do not to RVT or
 LVT.
@@ -424,7 +424,7 @@ no function. Note these points when you take them in:
 Known limitations
 -----------------
 
-* The top is not signed off, although releases 1.0 and 1.1 are declared. The
+* The top is not signed off, although releases 1.0 to 1.2 are declared. The
   partition passes the sign-off command as a whole. The top passes every
   check but ``drc``, whose ``M4.W.3`` markers all lie inside the SRAMs
   nested in the partitions, where the command does not draw those SRAMs.

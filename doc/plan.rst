@@ -350,11 +350,13 @@ M6.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``1b7dc1a``, the last commit that changes
-``rtl/`` or the SRAM models. The first full pass of both levels through
-routing and sign-off called for no RTL change. From here an RTL change
-needs a reason from a report, a review or a failing test, and the outline
-below stays as derived (Derivations, Partition area and Strip).
+The RTL was frozen at commit ``1b7dc1a``. The first full pass of both levels
+through routing and sign-off called for no RTL change. From there an RTL
+change needs a reason from a report, a review or a failing test, and the
+outline below stays as derived (Derivations, Partition area and Strip). One
+such change has been made since, the clock switch repair at ``7e71478``
+(Clock switch). It is laid out anew at both grades in the same outline and
+pins, and the set-base ECO is taken on by the new partition.
 
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~
