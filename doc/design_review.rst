@@ -396,8 +396,9 @@ Each covering run is named by its make target or sign-off configuration.
        416.65 ps, which the specification rounds to 416.7 ps.
      - low
      - None. The switch passes only whole phases of either source.
-     - * ``make clock-switch-check`` (544 cases of source phase and select
-         time, both ways) and its five broken switches
+     - * ``make clock-switch-check`` (2,152 cases at 833.3 ps, of source
+         phase, select time and ``ch_rst_n`` time, both ways) and its seven
+         broken switches
    * - 33
      - SLVT cells on short paths would take hold margin at FF.
      - medium
