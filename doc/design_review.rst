@@ -456,7 +456,8 @@ to 38 are the faults found in the plan before it was built, and rows 39 to
        cells to 19,020 and fail the goal.
      - medium
      - Each level's goal is its share of the 115,000 target plus exactly
-       its spares: 19,316 for a partition and 38,978 for the top. The ECO
+       its spares: 19,416 for a partition and 38,578 for the top, whose shares
+       of 19,200 and 38,200 hold the set-base ECO's partition. The ECO
        top's exact goal is the frozen top's count, spares included,
        because the frozen top is a new layout. The 115,000 target of the
        layout targets counts no spares.

@@ -34,12 +34,13 @@ max = 20
 
 # Release 1.1 targets, with the spare cells
 # Four partitions and the top place at most 115,000 cells, shared as
-# 4 x 19,100 and 38,600, and the sign-off counts the 216 spare and tie cells
-# of the partition on top (Design plan, Spare cells). The slack and drop keep the
+# 4 x 19,200 and 38,200 so that the share holds the set-base ECO's
+# partition, and the sign-off counts the 216 spare and tie cells of the
+# partition on top (Design plan, Spare cells). The slack and drop keep the
 # room that the Design plan holds for an ECO (Margins held for an ECO).
 [[goal]]
 figure = "placed_cells"
-max = 19316
+max = 19416
 
 [[goal]]
 figure = "setup_slack_ns"
