@@ -16,8 +16,26 @@ foreach file [glob [file dirname $::env(SDC_FILE)]/*.sdc] {
   set source [open $file]
   set text [string map {"\\\n" " "} [read $source]]
   close $source
+  set text [regsub -all -line {^\s*set_driving_cell\M.*$} $text ""]
+
+  # Give each pin of a clock created on several pins a clock of its own
+  # A model relates every arc of such a clock to its first pin, so in shift
+  # the core-side ports would be timed against scan_clk, which the top feeds
+  # through a delay cell, instead of core_clk.
+  set lines {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\s*create_clock\s+-name\s+)(\S+)(\s+-period\s+\S+\s+)\[get_ports \{([^\}]+)\}\]\s*$} $line \
+        -> head name period ports] && [llength $ports] > 1} {
+      lappend lines "$head$name$period\[get_ports [lindex $ports 0]\]"
+      foreach port [lrange $ports 1 end] {
+        lappend lines "$head${name}_$port$period\[get_ports $port\]"
+      }
+    } else {
+      lappend lines $line
+    }
+  }
   set copy [open $copies/[file tail $file] w]
-  puts $copy [regsub -all -line {^\s*set_driving_cell\M.*$} $text ""]
+  puts $copy [join $lines "\n"]
   close $copy
 }
 
