@@ -181,6 +181,14 @@ from ``scan/chains.txt`` beside each level's build. The kit's scan flop has
 only an inverted output, so the data is inverted once per flop. The clock
 switches' registers are off the chains.
 
+In shift the top feeds the tester clock to each partition's ``core_clk`` and
+``scan_clk`` pins, the latter through a delay cell. The partition's
+``scan_shift`` views time each port against the pin that clocks it, and the
+timer notes that a model cannot know that the two pins switch together.
+Paths between them inside a partition lie in no view, and they meet hold
+only with the top's own skew between the two pins, which the flat timing
+of the block checks.
+
 Resets
 ------
 
