@@ -967,36 +967,36 @@ groups where no fix fits are listed in the level's settings
      - No room at any distance
      - Room, but out of reach
    * - partition, base
-     - 45
-     - 38
-     - 5
-     - 2
+     - 46
+     - 39
+     - 7
+     - 0
    * - partition, LPDDR5X-9600
-     - 45
-     - 36
+     - 46
+     - 37
      - 7
      - 2
    * - top, base
      - 86
-     - 67
-     - 7
-     - 12
+     - 53
+     - 11
+     - 22
    * - top, LPDDR5X-9600
      - 86
-     - 59
-     - 7
-     - 20
+     - 57
+     - 6
+     - 23
 
 The partition's groups with no room are its binding paths: ``u_engine``,
-``u_in_fifo``, the line and parked tables (and at the grade ``u_out_fifo``
-and ``u_pipeline``). Out of reach there are ``u_out_fifo`` (3.6 ps of room)
-and ``u_pipeline`` (15.1 ps) in the base grade, and ``u_flip_unit`` and its
-halves at the grade. At the top the lanes and the host response queues have
-no room, and the register file's own registers, five of the eight lane
-counters, the ``SEQ_ERRORS`` count of ``dev0``, one request output queue,
-the ``dev0`` reorder buffer and the ``host0`` queue entries lie 16 to 37 um
-from a cluster against reaches of 2 to 34 um. The LPDDR5X-9600 top adds the response router's channel stages,
-whose memory-port budgets are tighter. ``spare_room.tsv`` and
+both crossing FIFOs, ``u_pipeline`` and the line and parked tables. Out of
+reach at the grade are ``u_flip_unit`` and its halves. At the base top the
+lanes, the register file's own registers, the host response queues and the
+reorder buffers' output stages have no room, and the command source, the
+response router's own registers, every lane counter, six of the channel
+counters, two response stages, both reorder buffers and the host queue
+entries lie 14 to 46 um from a cluster against reaches of 5 to 40 um. The LPDDR5X-9600 top has a similar list, with more of the response
+router's channel stages, whose memory-port budgets are tighter. The lists
+follow each layout's routed slack. ``spare_room.tsv`` and
 ``spare_check.rpt`` in each level's reports folder give every group.
 
 A fix in one of these groups is made in one of three ways. Where the fix
