@@ -538,3 +538,16 @@ are in the files beside this one.
      - n/a
      - 19,261 and 19,284 placed
      - Clock switch and ch_rst_n
+   * - make signoff and make signoff-9600 with the repaired switch, one
+       clean checkout
+     - ``789d950`` (failed steps again from ``b10f31e``, ``f2d2c7c``,
+       ``d26c965``, ``d340cc0``)
+     - both, both grades and the ECO
+     - partitions SIGNOFF PASS; tops OPEN (``drc`` only)
+     - +60.8, +27.8, +27.4, +32.9 ps (flat +26.4, +29.9 ps)
+     - 0
+     - +7.6, +8.4, +6.0, +6.8 ps
+     - 0
+     - ``M4.W.3`` over nested SRAMs (2,283 and 2,326, ``tool:``)
+     - 112,790 and 112,968 placed without spares; 846 and 931 hold cells
+     - Clock switch and ch_rst_n

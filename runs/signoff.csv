@@ -2,111 +2,111 @@ name,figure,value
 btc_channel,bench_lookups_per_ch_cycle,1
 btc_channel,bench_lookups_per_ns_full_rate,1
 btc_channel,bench_min_mem_clk_phase_ps,468.75
-btc_channel,cell_area_um2,3394.43
+btc_channel,cell_area_um2,3433.49
 btc_channel,core_area_um2,12186.2
 btc_channel,die_area_um2,12426.4
-btc_channel,excepted_endpoints,338
+btc_channel,excepted_endpoints,342
 btc_channel,exceptions,23
-btc_channel,hold_slack_ns,0.005979
+btc_channel,hold_slack_ns,0.007596
 btc_channel,max_delays_ns,1.8
 btc_channel,period_ns,0.9375
-btc_channel,power_mw,34.0956
-btc_channel,setup_slack_ns,0.038617
-btc_channel,synth_cells,16095
-btc_channel,timed_endpoints,34826
-btc_channel,wire_length_um,176415
+btc_channel,power_mw,34.177
+btc_channel,setup_slack_ns,0.060824
+btc_channel,synth_cells,16121
+btc_channel,timed_endpoints,34839
+btc_channel,wire_length_um,182569
 btc_channel_9600,bench_lookups_per_ch_cycle,1
 btc_channel_9600,bench_lookups_per_ns_full_rate,1
 btc_channel_9600,bench_min_mem_clk_phase_ps,416.65
-btc_channel_9600,cell_area_um2,3435.53
+btc_channel_9600,cell_area_um2,3416.58
 btc_channel_9600,core_area_um2,12186.2
 btc_channel_9600,die_area_um2,12426.4
-btc_channel_9600,excepted_endpoints,338
+btc_channel_9600,excepted_endpoints,342
 btc_channel_9600,exceptions,23
-btc_channel_9600,hold_slack_ns,0.005953
+btc_channel_9600,hold_slack_ns,0.005965
 btc_channel_9600,max_delays_ns,1.8
 btc_channel_9600,period_ns,0.8333
-btc_channel_9600,power_mw,35.4388
-btc_channel_9600,setup_slack_ns,0.027498
-btc_channel_9600,synth_cells,16435
-btc_channel_9600,timed_endpoints,34931
-btc_channel_9600,wire_length_um,190916
+btc_channel_9600,power_mw,35.4709
+btc_channel_9600,setup_slack_ns,0.02741
+btc_channel_9600,synth_cells,16144
+btc_channel_9600,timed_endpoints,34944
+btc_channel_9600,wire_length_um,191750
 btc_channel_base_invalidate,bench_lookups_per_ch_cycle,1
 btc_channel_base_invalidate,bench_lookups_per_ns_full_rate,1
 btc_channel_base_invalidate,bench_min_mem_clk_phase_ps,468.75
-btc_channel_base_invalidate,cell_area_um2,3405.57
+btc_channel_base_invalidate,cell_area_um2,3444.1
 btc_channel_base_invalidate,core_area_um2,12186.2
 btc_channel_base_invalidate,die_area_um2,12426.4
-btc_channel_base_invalidate,excepted_endpoints,338
+btc_channel_base_invalidate,excepted_endpoints,342
 btc_channel_base_invalidate,exceptions,23
-btc_channel_base_invalidate,hold_slack_ns,0.005913
+btc_channel_base_invalidate,hold_slack_ns,0.007581
 btc_channel_base_invalidate,max_delays_ns,1.8
 btc_channel_base_invalidate,period_ns,0.9375
-btc_channel_base_invalidate,power_mw,34.1017
-btc_channel_base_invalidate,setup_slack_ns,0.038658
-btc_channel_base_invalidate,synth_cells,16326
-btc_channel_base_invalidate,timed_endpoints,34931
-btc_channel_base_invalidate,wire_length_um,177012
+btc_channel_base_invalidate,power_mw,34.1828
+btc_channel_base_invalidate,setup_slack_ns,0.052541
+btc_channel_base_invalidate,synth_cells,16277
+btc_channel_base_invalidate,timed_endpoints,34944
+btc_channel_base_invalidate,wire_length_um,183097
 btc_top,bench_cycles,11775
 btc_top,bench_lookups_per_ns,4
-btc_top,bench_lookups_per_ns_random,3.595
-btc_top,bench_lookups_per_ns_reduced,3.26
+btc_top,bench_lookups_per_ns_random,3.509
+btc_top,bench_lookups_per_ns_reduced,3.183
 btc_top,bench_memclk_min_phase_ps,468.75
 btc_top,bench_miss_rate_pct,0
 btc_top,bench_miss_rate_random_pct,0
 btc_top,bench_miss_rate_reduced_pct,0
-btc_top,cell_area_um2,6041.92
+btc_top,cell_area_um2,6031.53
 btc_top,core_area_um2,74375.5
 btc_top,die_area_um2,75142.5
 btc_top,excepted_endpoints,1214
 btc_top,exceptions,30
-btc_top,hold_slack_ns,0.0053
+btc_top,hold_slack_ns,0.008351
 btc_top,max_delays_ns,5.85
 btc_top,period_ns,1
-btc_top,power_mw,188.419
-btc_top,setup_slack_ns,0.050912
-btc_top,synth_cells,28415
+btc_top,power_mw,188.917
+btc_top,setup_slack_ns,0.027766
+btc_top,synth_cells,28614
 btc_top,timed_endpoints,61075
-btc_top,wire_length_um,340249
+btc_top,wire_length_um,342707
 btc_top_9600,bench_cycles,11675
 btc_top_9600,bench_lookups_per_ns,4
-btc_top_9600,bench_lookups_per_ns_random,3.671
-btc_top_9600,bench_lookups_per_ns_reduced,3.247
+btc_top_9600,bench_lookups_per_ns_random,3.603
+btc_top_9600,bench_lookups_per_ns_reduced,3.174
 btc_top_9600,bench_memclk_min_phase_ps,416.65
 btc_top_9600,bench_miss_rate_pct,0
 btc_top_9600,bench_miss_rate_random_pct,0
 btc_top_9600,bench_miss_rate_reduced_pct,0
-btc_top_9600,cell_area_um2,6035.07
+btc_top_9600,cell_area_um2,6050.61
 btc_top_9600,core_area_um2,74375.5
 btc_top_9600,die_area_um2,75142.5
 btc_top_9600,excepted_endpoints,1214
 btc_top_9600,exceptions,30
-btc_top_9600,hold_slack_ns,0.006649
+btc_top_9600,hold_slack_ns,0.006781
 btc_top_9600,max_delays_ns,5.85
 btc_top_9600,period_ns,1
-btc_top_9600,power_mw,193.832
-btc_top_9600,setup_slack_ns,0.027543
-btc_top_9600,synth_cells,28519
+btc_top_9600,power_mw,194.224
+btc_top_9600,setup_slack_ns,0.032906
+btc_top_9600,synth_cells,28400
 btc_top_9600,timed_endpoints,61075
-btc_top_9600,wire_length_um,337142
+btc_top_9600,wire_length_um,342574
 btc_top_base_invalidate,bench_cycles,11775
 btc_top_base_invalidate,bench_lookups_per_ns,4
-btc_top_base_invalidate,bench_lookups_per_ns_random,3.595
-btc_top_base_invalidate,bench_lookups_per_ns_reduced,3.26
+btc_top_base_invalidate,bench_lookups_per_ns_random,3.509
+btc_top_base_invalidate,bench_lookups_per_ns_reduced,3.183
 btc_top_base_invalidate,bench_memclk_min_phase_ps,468.75
 btc_top_base_invalidate,bench_miss_rate_pct,0
 btc_top_base_invalidate,bench_miss_rate_random_pct,0
 btc_top_base_invalidate,bench_miss_rate_reduced_pct,0
-btc_top_base_invalidate,cell_area_um2,6041.92
+btc_top_base_invalidate,cell_area_um2,6031.53
 btc_top_base_invalidate,core_area_um2,74375.5
 btc_top_base_invalidate,die_area_um2,75142.5
 btc_top_base_invalidate,excepted_endpoints,1214
 btc_top_base_invalidate,exceptions,30
-btc_top_base_invalidate,hold_slack_ns,0.0053
+btc_top_base_invalidate,hold_slack_ns,0.008351
 btc_top_base_invalidate,max_delays_ns,5.85
 btc_top_base_invalidate,period_ns,1
-btc_top_base_invalidate,power_mw,188.443
-btc_top_base_invalidate,setup_slack_ns,0.050912
-btc_top_base_invalidate,synth_cells,28415
+btc_top_base_invalidate,power_mw,188.94
+btc_top_base_invalidate,setup_slack_ns,0.027766
+btc_top_base_invalidate,synth_cells,28614
 btc_top_base_invalidate,timed_endpoints,61075
-btc_top_base_invalidate,wire_length_um,340249
+btc_top_base_invalidate,wire_length_um,342707
