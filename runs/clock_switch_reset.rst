@@ -247,7 +247,8 @@ previous layout. The cause of that failure was not found, and it did not
 come back.
 
 ``make layout-targets`` misses one target: the partition's standard cells
-draw 5.750 mW at the workload, over release 1.0's 5.703 mW. Its clock power
+draw 5.750 mW at the workload, over release 1.0's 5.703 mW (5.756 against
+5.709 mW with the set-base ECO, ``make eco-layout-targets``). Its clock power
 is 1.448 mW (1.38 mW in release 1.1), and its wires are 3.5% longer than on
 the previous layout with spares (182,569 against 176,415 um). No attempt
 to recover it was made in this run.
