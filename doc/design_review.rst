@@ -538,9 +538,9 @@ to 38 are the faults found in the plan before it was built, and rows 39 to
 Review of the clock switch repair
 ---------------------------------
 
-A reviewer with no part in the repair read the switch, its plan and its
-rules, and worked switches, resets and select changes through it, with
-synchronisers one edge early or late. Resets at every point of a switch,
+The repair was reviewed from the switch, its plan and its rules alone, by
+working switches, resets and select changes through it, with synchronisers
+one edge early or late. Resets at every point of a switch,
 two resets back to back, start-up from X and scan mode gave no fault.
 
 .. list-table::
