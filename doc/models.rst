@@ -269,7 +269,8 @@ not yet fix. Each is checked by the model named.
        partition then changes to the requested rate again through the
        handshake. A set-rate command is answered once the rate in force
        equals the requested rate. The partition design instead runs again
-       only a set rate that was in progress and stays at full rate
+       only a set rate that its transfer engine had not finished when it
+       took the reset (Partition, Resets) and stays at full rate
        otherwise. Both choices are free of deadlock, but only the model's
        choice keeps the rate in force equal to the ``RATE`` register.
      - messages

@@ -387,7 +387,10 @@ requested, and a flip waiting for ``mem_wdone`` goes back to requesting its
 write-back. After release the write-back is requested first, and no fill is
 requested until it is, so the controller sees the lost write-back before any
 fill. Lookups continue through the reset, and hits are answered. A set rate
-that was in progress runs again after release. A reduced rate that was
+that the engine has not finished when it takes the reset runs again after
+release. The engine takes the reset through its ``ch_clk`` synchroniser, so a
+change to the reduced rate whose switch reaches ``mem_lo_clk`` while
+``ch_clk`` is stopped is finished and answered first. A reduced rate that was
 already in force is not requested again, so the channel stays at full rate
 until the next set rate.
 
