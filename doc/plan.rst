@@ -608,6 +608,13 @@ The ``ch_clk`` insertion of 350 ps counts from the ``mem_hi_clk`` or
 SS, which leaves about 250 ps for the tree after the switch. One tree serves
 both rates and shift.
 
+The partition's tree aims at a clock slew of 50 ps at the registers at SS,
+where the libraries would give 37.5 ps. The clock-pin energy of a scan flop at
+TT changes by less than 3% between 5 and 80 ps of slew, so sharper edges buy
+no flop power and cost tree buffers. Sign-off allows 60 ps at the clock pins
+at TT. The LPDDR5X-9600 partition keeps the libraries' aim, with which it was
+signed off.
+
 The ``core_clk`` insertion of 600 ps counts from the top's port to every
 register of the hierarchy. The top balances its trunk to each partition's
 ``core_clk`` pin against the partition's core-side insertion from its timing

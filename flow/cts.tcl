@@ -79,8 +79,12 @@ if {$::env(FORWARDED_CLOCK_PORT) ne ""} {
 }
 
 # Build the tree
+set slew_aim {}
+if {$::env(CTS_MAX_SLEW) ne ""} {
+  set slew_aim [list -max_slew $::env(CTS_MAX_SLEW)]
+}
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -no_inverters \
-  -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+  -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$slew_aim
 
 # Take the forwarded clock from the tree near its port
 # Taken from the switch output, mem_clk led the port registers by the whole
