@@ -976,8 +976,8 @@ groups where no fix fits are listed in the level's settings
    * - partition, base
      - 46
      - 39
-     - 7
-     - 0
+     - 5
+     - 2
    * - partition, LPDDR5X-9600
      - 46
      - 37
@@ -985,24 +985,26 @@ groups where no fix fits are listed in the level's settings
      - 2
    * - top, base
      - 86
-     - 53
-     - 11
-     - 22
+     - 58
+     - 7
+     - 21
    * - top, LPDDR5X-9600
      - 86
      - 57
      - 6
      - 23
 
-The partition's groups with no room are its binding paths: ``u_engine``,
-both crossing FIFOs, ``u_pipeline`` and the line and parked tables. Out of
-reach at the grade are ``u_flip_unit`` and its halves. At the base top the
-lanes, the register file's own registers, the host response queues and the
-reorder buffers' output stages have no room, and the command source, the
-response router's own registers, every lane counter, six of the channel
-counters, two response stages, both reorder buffers and the host queue
-entries lie 14 to 46 um from a cluster against reaches of 5 to 40 um. The LPDDR5X-9600 top has a similar list, with more of the response
-router's channel stages, whose memory-port budgets are tighter. The lists
+The partition's groups with no room are its binding paths: ``u_engine``, the
+input crossing FIFO and the line and parked tables. The output FIFO and
+``u_pipeline`` have room for 3 to 4 um. Out of reach at the grade are
+``u_flip_unit`` and its halves. At the base top the lanes, the host response
+queues and one reorder buffer's output stage have no room, and the command
+source, the register file's own registers and its device 0 sequence count,
+two lane counters, one request router output, nine of the response router's
+channel stages, the device 1 reorder buffer, the device 0 output stage, the
+device 1 output entries and the host queue entries lie 10 to 32 um from a
+cluster against reaches of 0.3 to 28.4 um. The LPDDR5X-9600 top has a
+similar list, with five of the channel stages. The lists
 follow each layout's routed slack. ``spare_room.tsv`` and
 ``spare_check.rpt`` in each level's reports folder give every group.
 
