@@ -20,11 +20,11 @@ report = "build/signoff/btc_channel_base_invalidate/report.json"
 # The command refuses a [frozen] start that equals the final layout, which the
 # top's is, so only the partition's configuration holds a [frozen] table. The
 # top's DEF is a copy of the frozen one, and its placed cells must stay at the
-# frozen top's count: 36,610 cells and its 378 spare and tie cells.
+# frozen top's count: 36,646 cells and its 378 spare and tie cells.
 [[goal]]
 figure = "placed_cells"
-min = 36988
-max = 36988
+min = 37024
+max = 37024
 
 # Release 1.1 targets
 # The slack and drop keep the room that the Design plan holds for an
