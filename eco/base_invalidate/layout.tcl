@@ -32,8 +32,10 @@ take_changed_netlist $results/target.v
 # Give the new base gate the clock branch of the old one
 # The old gate clocked the base register from a leaf of the ch_clk tree
 # through one tree buffer, and now clocks the staged base. The new gate takes
-# the same leaf, a copy of that buffer and a place beside the old gate, so
-# that the base register keeps its clock arrival.
+# the same leaf, the old gate's cell, a copy of that buffer and a place beside
+# the old gate, so that the base register keeps its clock arrival. The frozen
+# layout's repair may have made the old gate LVT, and an RVT gate in its place
+# came 11 ps later at SS.
 global_route -start_incremental
 set old_gate [$block findInst $::env(ECO_OLD_GATE)]
 set new_gate [$block findInst $::env(ECO_NEW_GATE)]
@@ -52,6 +54,7 @@ if {$tree_buffer eq ""} {
 }
 [$new_gate findITerm CLK] disconnect
 [$new_gate findITerm CLK] connect $leaf
+$new_gate swapMaster [$old_gate getMaster]
 lassign [$old_gate getLocation] x y
 $new_gate setLocation $x [expr {$y + [[$old_gate getMaster] getHeight]}]
 $new_gate setPlacementStatus PLACED
