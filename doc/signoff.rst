@@ -72,8 +72,8 @@ copies the RTL into ``build/base_invalidate/rtl/``, applies ``rtl.patch`` to
 the copy and synthesises it. ``target.tcl`` turns that netlist into a target
 with the frozen layout's register masters and scan chains, and ``layout.tcl``
 has the frozen partition's routed database take it on, keeping every cell and
-wire that still serves. The new clock gate gets the old base gate's leaf and
-a copy of its tree buffer. The stage routes the change, repairs its timing on
+wire that still serves. The new clock gate gets the old base gate's leaf,
+its cell and a copy of its tree buffer. The stage routes the change, repairs its timing on
 extracted wires, fills, checks and writes ``reports/change.rpt``. The top's
 layout is not changed, and its GDS is merged again with the changed
 partition's.

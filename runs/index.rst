@@ -551,3 +551,30 @@ are in the files beside this one.
      - ``M4.W.3`` over nested SRAMs (2,283 and 2,326, ``tool:``)
      - 112,790 and 112,968 placed without spares; 846 and 931 hold cells
      - Clock switch and ch_rst_n
+   * - partition power: release 1.1's partition built again, and three
+       changes to the tree and the repair, each measured by the sign-off
+       ``power`` check alone
+     - ``2c8d373``; ``14cce67`` with the setting on the command line
+     - partition
+     - final, GDS
+     - +47.9 (none), +35.9 (power recovery), +43.0 (clusters of 30),
+       +47.1 ps (slew aim 50 ps)
+     - 0
+     - +8.7 to +10.0 ps (FF)
+     - 0
+     - n/a
+     - cells' power 5.642 (release 1.1), 5.750, 5.743, 5.644 and 5.572 mW
+     - Partition power at the workload
+   * - make signoff and make signoff-9600 with the partition's 50 ps clock
+       tree, one clean checkout
+     - ``78cd610`` (ECO top goal from ``cf7c94b``; ECO steps again from
+       ``06e60cc``)
+     - both, both grades and the ECO
+     - partitions SIGNOFF PASS; tops OPEN (``drc`` only)
+     - +49.0, +42.7, +27.4, +32.9 ps (flat +40.2, +29.9 ps)
+     - 0
+     - +9.3, +8.4, +6.0, +6.8 ps
+     - 0
+     - ``M4.W.3`` over nested SRAMs (2,256 and 2,326, ``tool:``)
+     - 112,434 and 112,968 placed without spares; 916 and 931 hold cells
+     - Partition power at the workload
