@@ -85,9 +85,10 @@ by the sign-off ``power`` check alone (``--only power``).
      - 412
      - +47.1 ps
 
-Power recovery resized 1,098 cells, 702 of them down, and gained 7 uW: the
-repair's cells draw little of their own. Larger clusters took a quarter of
-the leaf buffers and raised the tree's skew from 32 to 47 ps. The slew aim
+Power recovery resized 1,098 cells, 702 of them down, and gained 7 uW,
+because three quarters of the power lie in the flops and the tree, which it
+leaves alone. Larger clusters removed a fifth of the leaf buffers (302
+against 382) and raised the tree's skew from 32 to 47 ps. The slew aim
 follows from the flop's Liberty: the clock-pin energy of ``SDFHx1`` at TT
 reads 0.511, 0.497 and 0.499 fJ at 5, 40 and 80 ps of slew, so sharper edges
 only cost buffers. The tree then uses smaller leaves and fewer of them.
